@@ -1,0 +1,198 @@
+Tinikling-BHC specification
+===========================
+
+Tinikling-BHC (block ``bhc``) collects the hits of lidar beams traced
+through a bounding-volume tree. Each beam is traced as eight diverging
+sub-rays. The block takes box-test results and triangle hits from the
+intersection units at one of each per cycle, keeps every sub-ray's traversal
+stack, sends the next node of each sub-ray back to the intersection units,
+keeps a sorted and merged list of up to eight hits for every beam in flight,
+and writes the first, strongest and last returns of each finished beam to
+the point-cloud packer. It is one flat ASAP7 hard macro closed at 937.5 MHz.
+
+What is seen at the ports and registers is specified in :doc:`interface`.
+This document covers the design behind the ports: clocks and resets, the
+units and their pipelines, the memories, the floorplan and the physical
+design. :doc:`units` lists the signals between the units, :doc:`models` the
+Murphi models of the protocols, :doc:`design_review` the review findings
+and :doc:`integration` the notes for chip integration.
+
+Main figures
+------------
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Main clock ``clk``             1.0666 ns (937.5 MHz), all units and SRAMs
+Register clock ``reg_clk``     4.0 ns (250 MHz), asynchronous to ``clk``
+Beam slots ``BEAMS``           8 (6 to 12 accepted)
+Sub-rays                       ``8 * BEAMS`` = 64
+Stack per sub-ray              1 entry in flops and 16 in SRAM
+Hit list per beam              8 entries of range and intensity
+Throughput                     one hit and one box result per cycle
+Box result to next request     4 cycles without contention (limit 5)
+SRAM macros                    ``ceil(BEAMS / 2)`` x fakeregfile_128x64,
+                               2 x fakeram_256x128
+=============================  ============================================
+
+Clocks, resets and modes
+------------------------
+
+There are two clocks. ``clk`` runs every unit and all SRAMs. ``reg_clk``
+runs only the register-port half of ``bhc_regs``. The two are asynchronous
+and every signal between them passes a two-flop synchronizer or is held
+stable while a synchronized level qualifies it.
+
+There are two modes. In ``func`` the clocks run at their full rates. In
+``shift`` both run at 10 ns, ``scan_en`` is 1 by case analysis and both
+resets are held inactive. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in both modes, with 5% early and late derates on cells and nets and
+10% on the SRAM cells, whose Liberty view is typical only.
+
+Both resets are active low. Each enters its own domain through
+``bhc_reset_sync``, two flops with an asynchronous clear whose output falls
+at once and rises on the second clock edge after the pin rises. These are
+the only flops with an asynchronous clear, because no ASAP7 scan flop has
+one. Every other flop uses a synchronous reset from that output. Each clock
+gate's enable is forced on while its domain is in reset, so that gated
+flops see the edges that reset them.
+
+The register-port handshake has state on both sides. Each reset therefore
+also reaches the other domain, through a plain two-flop synchronizer that
+is synchronous on both edges, and there clears only the handshake state.
+An asynchronous assertion across the domains would change the inputs of
+the other domain's handshake flops at any phase of its clock.
+
+The minimum reset length of 16 ns follows from the slowest chain. A reset
+of ``rst_n`` must reach the ``reg_clk`` side through its synchronizer,
+which takes up to three ``reg_clk`` cycles (12 ns), and the ``clk`` side
+needs two ``clk`` cycles for the gate latch and the flops behind it. Four
+``reg_clk`` cycles cover both with a cycle to spare.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Stages
+   * - Ingress
+     - ``bhc_ingress``
+     - port registers of both input streams
+     - 1
+   * - Traversal stack manager
+     - ``bhc_stack``
+     - decode, protocol checks, top of stack per sub-ray in flops, spill
+       and fill to the stack banks, overflow flag
+     - 2
+   * - Dispatcher
+     - ``bhc_dispatch``
+     - one pending request per sub-ray and one slot-free flag per slot,
+       round-robin arbiter, output register
+     - 1
+   * - Insert-merge engine
+     - ``bhc_merge``
+     - beam table, list store, gate bounds, the one-cycle insert-merge
+       loop, completion
+     - 3
+   * - Return classifier
+     - ``bhc_classify``
+     - first, strongest and last return of a finished beam
+     - 2
+   * - Output stage
+     - ``bhc_output``
+     - record assembly, ping-pong SRAM banks, skid buffer, packer stream
+     - 3
+   * - Register block
+     - ``bhc_regs``
+     - register port, handshake crossing, configuration and counters
+     -
+
+Box path
+~~~~~~~~
+
+A box result is registered at the port (cycle 1). In cycle 2 it is decoded
+and checked, the sub-ray's top of stack and depth are read through a
+64-to-1 multiplexer, and the stack bank is read at the entry below the top
+in case the result pops. In cycle 3 the next node is chosen, the stack is
+updated and the request is written into the sub-ray's pending slot in the
+dispatcher. The dispatcher's output register sends it in cycle 4.
+
+A push writes the old top to the bank (spill) and a pop takes the fill
+read of cycle 2 into the top flop. The fill always lands before the same
+sub-ray's next result can read it, because that result cannot arrive before
+the request has left. A push onto a full stack drops the farther child and
+sets the sticky overflow flag.
+
+The dispatcher keeps one pending request for every sub-ray and one
+slot-free flag for every slot. A box result only ever arrives for a sub-ray
+whose request has left, so its pending slot is always free and the box path
+never waits for ``node_ready``. The intersection units may size their ray
+contexts below the number of sub-rays without any risk of deadlock (review
+row D1).
+
+Stack banks
+~~~~~~~~~~~
+
+Each sub-ray has 16 entries of 32 bits in SRAM beyond its top flop. A
+two-port 128x64 bank holds two entries per word, so one bank serves two
+beam slots: 2 slots x 8 rays x 16 entries = 256 entries = 128 words. The
+bank is ``slot / 2``, the word is ``{slot[0], ray, depth[3:1]}`` and the
+write mask picks the half by ``depth[0]``. With ``ceil(BEAMS / 2)`` banks
+the mapping holds for every ``BEAMS`` from 6 to 12, and an odd ``BEAMS``
+leaves half of the last bank unused. One box result per cycle gives at most
+one spill and one fill per cycle, which the separate read and write ports
+always serve. A spill and a fill in the same cycle can address the same
+word, but never the same half.
+
+Hit path
+~~~~~~~~
+
+A hit is registered at the port (cycle 1). In cycle 2 it is decoded, its
+gate bounds are computed and its beam's list is prefetched from the list
+store together with the bounds of every entry. Cycle 3 is the insert-merge
+loop, which works on a working list register that carries each entry's
+bounds. The window adders and the beam multiplexer therefore stay outside
+the loop. If the next hit is for the same beam the loop takes the working
+register, otherwise the prefetched list. A hit two places behind always
+finds the store up to date, because the store is written in the same edge
+as the working register.
+
+In the loop the new range is compared with the bounds and the ranges of all
+eight entries in parallel, the saturated intensity sums of all eight are
+formed in parallel, and one-hot selects choose the entry to merge into or
+the place to insert. The loop has no multicycle path or other exception.
+
+Beam completion and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot is free, active or closing. A beam is finished when all eight
+sub-rays are finished and the number of hits that have left the loop equals
+the sum of its leaf counts. The slot then turns closing, so completion
+fires once, and the classifier reads the final list. Once the record is
+written to the output bank, the slot's list and counts are cleared and the
+dispatcher sends the slot-free request.
+
+Records are written into one 256x128 single-port SRAM while the other is
+read towards the packer. The banks swap only when the read bank has been
+read out and the write bank holds at least one record (review row R1). When
+the write bank is full and no swap is possible, the classifier stalls and
+finished beams wait in their slots. The hit path never stalls. Reads pass a
+two-entry skid buffer so that ``rec_ready`` may fall at any time.
+
+At one record every 24 cycles a bank fills in 6,144 cycles (6.6 us), which
+is the longest time the packer may hold ``rec_ready`` low before the
+intersection units see no freed slots.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is bit-exact with
+:doc:`interface`. The top-level testbench in ``tb/`` was written from that
+document alone and checks every output against the model's results, read
+from case files in ``tests/cases/`` that ``tests/make_cases.py`` writes
+with the model. The protocol with the intersection units and the stack and
+output pipelines are model-checked in Murphi (:doc:`models`).

@@ -1,0 +1,36 @@
+# Sign-off configuration of bhc
+include = "signoff/bhc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bhc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bhc_shift.sdc"]
+
+# Scan is added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are inserted after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each taken into both domains by its own synchronizer"
