@@ -169,9 +169,9 @@ The block owns ``BEAMS`` slots. A slot is free, active or closing.
    of each of the eight sub-rays. From then on every sub-ray has at most one
    request outstanding, and the intersection units send exactly one box
    result (inner node or leaf closed) for each test-node request.
-4. Triangle hits of a beam may arrive at any time between the acceptance of
-   its beam start and its last leaf-closed result, in any interleaving with
-   box results and with other beams. The leaf-closed result of a leaf
+4. Triangle hits of a beam may arrive at any time after the block has sent
+   the first root request of the beam and before its last leaf-closed
+   result, in any interleaving with box results and with other beams. The leaf-closed result of a leaf
    carries the number of hits sent for that leaf. Hits may arrive before or
    after the leaf-closed result that counts them.
 5. The beam is finished when every one of its eight sub-rays is finished and
@@ -272,7 +272,7 @@ The port uses a four-phase handshake on ``reg_clk``.
 4. The requester raises ``cfg_req`` again only once ``cfg_ack`` is 0.
 
 ``cfg_ack`` and ``cfg_rdata`` change only on rising edges of ``reg_clk``.
-With both clocks at their nominal rates an access takes about four
+With both clocks at their nominal rates an access takes about five
 ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. ``cfg_rdata`` is 0 while
 ``cfg_ack`` is 0.
 
