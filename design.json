@@ -1,0 +1,52 @@
+{
+  "top": "bhc",
+  "files": [
+    "rtl/bhc_sync.sv",
+    "rtl/bhc_reset_sync.sv",
+    "rtl/bhc_clock_gate.sv",
+    "rtl/bhc_sram_2p_128x64.sv",
+    "rtl/bhc_sram_1p_256x128.sv",
+    "rtl/bhc_ingress.sv",
+    "rtl/bhc_stack.sv",
+    "rtl/bhc_dispatch.sv",
+    "rtl/bhc_merge.sv",
+    "rtl/bhc_classify.sv",
+    "rtl/bhc_output.sv",
+    "rtl/bhc_regs.sv",
+    "rtl/bhc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bhc_tb",
+    "files": ["tb/bhc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=lists +seed=3",
+      "+test=stack +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=config +seed=6",
+      "+test=errors +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_reg +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bhc_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bhc_func.sdc"]},
+  "goal": {"figure": "insert_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
