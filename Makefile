@@ -1,0 +1,58 @@
+# bhc: build, test and sign-off entry points
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+THREADS ?= 8
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RESULTS := build/flow/results
+
+.PHONY: ci test model-test bench elaborate function early place check-floorplan model clean
+
+# CI: everything that runs on every landing
+ci: model-test elaborate function place check-floorplan early
+
+test: ci
+
+# Reference model
+model-test:
+	python3 -m pytest -q model
+
+# Testbench on the RTL, without the sign-off wrapper around it
+bench:
+	tb/run_bench.sh
+
+# Elaboration over the accepted range of BEAMS, with kit cells and macros as black boxes
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_CELLS := read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
+elaborate:
+	@mkdir -p build/elaborate
+	@for beams in 6 8 12; do \
+	  yosys -q -l build/elaborate/beams_$$beams.log -p "$(KIT_CELLS) read_slang -G BEAMS=$$beams --top bhc $(RTL); hierarchy -check -top bhc; flatten; stat" >/dev/null \
+	    || { echo "elaborate: BEAMS=$$beams failed"; exit 1; }; \
+	  banks=$$(grep -E '^\s+[0-9]+\s+.*fakeregfile_128x64' build/elaborate/beams_$$beams.log | tail -1 | awk '{print $$1}'); \
+	  echo "elaborate: BEAMS=$$beams passed, $$banks stack banks"; \
+	  [ "$$banks" = "$$(( (beams + 1) / 2 ))" ] || { echo "elaborate: BEAMS=$$beams needs $$(( (beams + 1) / 2 )) banks"; exit 1; }; \
+	done
+
+# Sign-off checks that need only the sources
+function:
+	signoff run signoff/bhc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# Physical flow through detailed placement
+place:
+	$(MAKE) -C flow place THREADS=$(THREADS)
+
+check-floorplan: place
+	$(MAKE) -C flow check THREADS=$(THREADS)
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/bhc.toml --early $(FLOW_RESULTS)/3_3_detail_place.odb -j $(THREADS) --out build/signoff/early
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C murphi model
+
+clean:
+	rm -rf build/*
