@@ -1,0 +1,145 @@
+# bhc physical flow through detailed placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD ?= $(PROJECT_DIR)/build/flow
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(FLOW_DIR)/config.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+ORFS = $(BUILD)/orfs
+SCRIPTS = $(FLOW_DIR)/scripts
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Views for our own stages
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export MACRO_LEFS = $(ADDITIONAL_LEFS)
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(ADDITIONAL_LIBS)
+export PLATFORM_DIR RESULTS REPORTS PROJECT_DIR
+export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL
+export PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS MACRO_ROUTE_LAYERS BEAMS
+export FUNC_SDC = $(PROJECT_DIR)/constraints/bhc_func.sdc
+
+# The platform sets DONT_USE_CELLS itself, so our addition must come from the command line.
+# DFFHQx4 is barred because it has no scan twin.
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(THREADS) \
+	RESULTS_DIR=$(ORFS)/results LOG_DIR=$(ORFS)/logs REPORTS_DIR=$(ORFS)/reports OBJECTS_DIR=$(ORFS)/objects \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L"
+
+.PHONY: all synth floorplan place macro_access check clean FORCE
+all: place check
+
+# A stage runs again only when the content of its inputs or settings changes.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# Synthesis
+SYNTH_SETTINGS = $(VERILOG_TOP_PARAMS) $(CORNER) $(ASAP7_USE_VT) $(ABC_CLOCK_PERIOD_IN_PS) $(SYNTH_HIERARCHICAL) \
+	$(ADDER_MAP_FILE) $(SYNTH_ARGS) $(ABC_AREA) $(ADDITIONAL_LIBS)
+
+$(STAMPS)/synth: $(VERILOG_FILES) $(SCRIPTS)/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_SETTINGS))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	rm -rf $(ORFS)
+	$(ORFS_MAKE) synth
+	@mkdir -p $(RESULTS) $(REPORTS)
+	cp $(ORFS)/results/1_2_yosys.v $@
+	cp $(ORFS)/results/1_synth_synchronizers.txt $(RESULTS)/1_synth_synchronizers.txt
+	cp $(ORFS)/reports/synth_stat.txt $(REPORTS)/1_synth_stat.txt
+
+synth: $(RESULTS)/1_synth.v
+
+# Floorplan, macros, pins and taps
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.v $(SCRIPTS)/setup.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_EDGE_ROWS) $(STACK_CHANNEL))
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,floorplan,2_1_floorplan)
+
+$(STAMPS)/tapcell: $(RESULTS)/2_1_floorplan.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/tapcell.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RESULTS)/2_2_tapcell.odb: $(STAMPS)/tapcell
+	$(call run_stage,tapcell,2_2_tapcell)
+
+# Scan flops
+$(STAMPS)/scan_replace: $(RESULTS)/2_2_tapcell.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/scan_replace.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,)
+
+$(RESULTS)/2_3_scan_replace.odb: $(STAMPS)/scan_replace
+	$(call run_stage,scan_replace,2_3_scan_replace)
+
+# Power grid
+$(STAMPS)/pdn: $(RESULTS)/2_3_scan_replace.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PDN_STRAP_PITCH))
+
+$(RESULTS)/2_4_pdn.odb: $(STAMPS)/pdn
+	$(call run_stage,pdn,2_4_pdn)
+
+floorplan: $(RESULTS)/2_4_pdn.odb
+
+# Placement and scan chains
+$(STAMPS)/global_place: $(RESULTS)/2_4_pdn.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLACE_DENSITY))
+
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(call run_stage,global_place,3_1_global_place)
+
+$(STAMPS)/scan_stitch: $(RESULTS)/3_1_global_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/scan_stitch.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(SCAN_CHAINS))
+
+$(RESULTS)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call run_stage,scan_stitch,3_2_scan_stitch)
+
+$(STAMPS)/detail_place: $(RESULTS)/3_2_scan_stitch.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/detail_place.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RESULTS)/3_3_detail_place.odb: $(STAMPS)/detail_place
+	$(call run_stage,detail_place,3_3_detail_place)
+
+# Pin access of the turned output SRAMs
+$(STAMPS)/macro_access: $(RESULTS)/3_3_detail_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/macro_access.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(MACRO_ROUTE_LAYERS))
+
+$(REPORTS)/3_4_macro_access.rpt: $(STAMPS)/macro_access
+	$(call run_stage,macro_access,3_4_macro_access)
+
+place: $(RESULTS)/3_3_detail_place.odb
+
+macro_access: $(REPORTS)/3_4_macro_access.rpt
+
+# Floorplan and scan targets
+check: $(RESULTS)/3_3_detail_place.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+		|| { grep -h "^FAIL\|ERROR\|^Error" $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -h "^PASS\|^FAIL" $(LOGS)/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+.DELETE_ON_ERROR:

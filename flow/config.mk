@@ -1,0 +1,53 @@
+# bhc on ASAP7: settings by stage
+
+ifeq ($(PROJECT_DIR),)
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+
+# Design
+export DESIGN_NAME = bhc
+export DESIGN_NICKNAME = bhc
+export PLATFORM = asap7
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/bhc_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+ifneq ($(BEAMS),)
+export VERILOG_TOP_PARAMS = BEAMS $(BEAMS)
+endif
+
+# SRAM macros
+MACRO_NAMES = fakeregfile_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1066
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+
+# Adders are left to ABC rather than mapped to the kit's ripple-carry full-adder cells, and
+# the generic ABC run inside the synth pass is skipped, so that the one mapping run with the
+# speed script sees the whole logic. The area script gave more cells and less slack here.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+CORE_UTILIZATION = 54
+CORE_ASPECT = 4
+MACRO_HALO = 2.0
+MACRO_EDGE_ROWS = 4
+STACK_CHANNEL = 12.0
+
+# Power grid
+PDN_STRAP_PITCH = 10.8
+
+# Placement
+PLACE_DENSITY = 0.62
+SCAN_CHAINS = 8
+
+# Macro pin access
+MACRO_ROUTE_LAYERS = M2 M7
