@@ -24,7 +24,7 @@ bench:
 # Elaboration over the accepted range of BEAMS, with kit cells and macros as black boxes
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KIT_CELLS := read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
+KIT_CELLS := read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
 elaborate:
 	@mkdir -p build/elaborate
 	@for beams in 6 8 12; do \

@@ -44,7 +44,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/bhc_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/bhc_func.sdc"]},
   "goal": {"figure": "insert_rate", "claimed": null},

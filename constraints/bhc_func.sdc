@@ -19,8 +19,8 @@ set_timing_derate -late -net_delay 1.05
 # The SRAMs have only a typical Liberty view, so their cells take twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Scan shift is off in functional use, so the scan muxes and clock gate test pins stay in capture.
 set_case_analysis 0 [get_ports scan_en]

@@ -19,8 +19,8 @@ set_timing_derate -late -net_delay 1.05
 # The SRAMs have only a typical Liberty view, so their cells take twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

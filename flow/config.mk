@@ -17,7 +17,7 @@ export VERILOG_TOP_PARAMS = BEAMS $(BEAMS)
 endif
 
 # SRAM macros
-MACRO_NAMES = fakeregfile_128x64 fakeram_256x128
+MACRO_NAMES = fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 export GDS_ALLOW_EMPTY = fake.*

@@ -12,8 +12,8 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[mode]]
 name = "func"
@@ -34,3 +34,8 @@ reason = "the scan flops and chains are inserted after synthesis"
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each taken into both domains by its own synchronizer"
+
+# Each 256x128 output bank is two fakeram_256x64 halves, which share the
+# specification's 3.0 mW estimate of the bank.
+[power]
+macro_mw.fakeram_256x64 = 1.5
