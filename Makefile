@@ -37,7 +37,7 @@ elaborate:
 
 # Sign-off checks that need only the sources
 function:
-	signoff run signoff/bhc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/bhc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Physical flow through detailed placement
 place:

@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is setup at SS (0.63 V,
+100 C) in ``func`` with 5% OCV and 30 ps uncertainty, hold at the same
+corner unless a run says otherwise. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um2)
+     - Record
+   * - synth_speed
+     - snapshot before ``2766bb2``
+     - detailed placement
+     - -12.9
+     - -1,295
+     - +22.3
+     - -
+     - -
+     - 20,944
+     - :doc:`synth_compare`
+   * - synth_area
+     - snapshot before ``2766bb2``
+     - detailed placement
+     - -36.4
+     - -13,076
+     - +21.9
+     - -
+     - -
+     - 21,574
+     - :doc:`synth_compare`
+   * - place_r90
+     - ``2766bb2``
+     - detailed placement, pin access
+     - +32.7
+     - 0
+     - +10.1
+     - -
+     - -
+     - 20,944
+     - :doc:`place_r90`
