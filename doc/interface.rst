@@ -170,10 +170,11 @@ The block owns ``BEAMS`` slots. A slot is free, active or closing.
    request outstanding, and the intersection units send exactly one box
    result (inner node or leaf closed) for each test-node request.
 4. Triangle hits of a beam may arrive at any time after the block has sent
-   the first root request of the beam and before its last leaf-closed
-   result, in any interleaving with box results and with other beams. The leaf-closed result of a leaf
-   carries the number of hits sent for that leaf. Hits may arrive before or
-   after the leaf-closed result that counts them.
+   the first root request of the beam and until the beam finishes, in any
+   interleaving with box results and with other beams. The leaf-closed
+   result of a leaf carries the number of hits sent for that leaf. Hits may
+   arrive before or after the leaf-closed result that counts them, and after
+   the last leaf-closed result of the beam.
 5. The beam is finished when every one of its eight sub-rays is finished and
    the number of its hits that have passed the insert-merge step equals the
    sum of the counts of its leaf-closed results (both counted modulo 2^16).
@@ -202,7 +203,10 @@ holds 17 entries is dropped (the farther child is lost) and sets the sticky
 stack-overflow flag. The nearer child is still requested.
 
 Requests of different sub-rays may leave in any order. The requests of one
-sub-ray leave in the order of its box results.
+sub-ray leave in the order of its box results. A request counts as sent from
+the edge at which it moves, so a box result that moves on that same edge is
+accepted. The same holds for a beam start that moves on the edge at which
+its slot's slot-free request moves.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -332,7 +336,11 @@ fall as ``rst_n`` falls and ``node_valid`` and ``rec_valid`` are 0 from the
 first ``clk`` edge in reset, so no stream transfer takes place while the
 domain is in reset. ``box_ready`` and ``hit_ready`` rise again within four
 ``clk`` cycles after ``rst_n`` rises, and a record offered earlier waits for
-them. The block then sends one slot-free request for every slot.
+them. The block then sends one slot-free request for every slot. The first
+of them moves no earlier than the edge at which ``box_ready`` and
+``hit_ready`` rise, so a record held at an input port across the reset moves
+while no slot is free and no request is outstanding, and is discarded as a
+protocol error.
 
 The intersection units must drop their outstanding work for the block at the
 same reset. A box result that refers to a request sent before the reset is
