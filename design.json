@@ -17,16 +17,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bhc_tb",
-    "files": ["tb/bhc_tb.sv"],
+    "files": [
+      "tb/bhc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -37,16 +59,32 @@
       "+test=backpressure +seed=5",
       "+test=config +seed=6",
       "+test=errors +seed=7",
-      "+test=reset_clk +seed=8",
-      "+test=reset_reg +seed=9",
-      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_clk +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_reg +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_clk +seed=11 +verilator+rand+reset+1",
+      "+test=stack +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bhc_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bhc_func.sdc"]},
-  "goal": {"figure": "insert_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bhc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "insert_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

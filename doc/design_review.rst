@@ -36,15 +36,15 @@ Serious
      - One beam-start result per beam, which starts all eight sub-rays
        together, and slot states free, active and closing so that
        completion fires exactly once.
-     - Bench run ``test=corners`` (beams whose root misses, interleaved
-       with other traffic). Murphi model ``request_protocol.m``.
+     - Bench run ``test=workload``, whose traffic mixes in beams whose root
+       misses on every ray. Murphi model ``request_protocol.m``.
    * - R3
      - Completion counted only merged hits, so a beam with more than eight
        separate hits never finished and eight such beams deadlocked the
        block.
      - Count every hit that leaves the insert-merge loop, whether merged,
        inserted or dropped.
-     - Bench runs ``test=workload`` (beams of 24 hits) and ``test=corners``
+     - Bench runs ``test=workload`` (beams of 24 hits) and ``test=lists``
        (beams of 20 separate hits).
    * - R4
      - The plan dropped the farthest of nine candidates. With a full list at
@@ -52,7 +52,7 @@ Serious
        contradicts the requirements.
      - A full list drops entry 7 and the hit is always inserted.
      - Model unit test ``test_full_list_far_hit`` and bench run
-       ``test=corners``.
+       ``test=lists``.
    * - R5
      - After ``rst_n`` alone, a stale box result was accepted and pushed
        onto an empty stack while the intersection units started a new beam
@@ -61,7 +61,7 @@ Serious
        integration notes). A box result with no request outstanding and a
        hit for an inactive slot are discarded and counted as protocol
        errors.
-     - Bench run ``test=reset_main``, which drives stale results after
+     - Bench run ``test=reset_clk``, which drives stale results after
        release and reads ``PROTOCOL_ERRORS`` back.
    * - R6
      - At ``BEAMS`` above 8 the stack overflowed four banks (word 143 of
@@ -126,7 +126,7 @@ Minor
      - A hit at 0.25 m with a 0.5 m window gave a lower bound of -8,192,
        which wraps in 24 bits.
      - Clamp the bounds to 0 and 2^24 - 1.
-     - Model unit tests of the extremes and bench run ``test=corners``.
+     - Model unit tests of the extremes and bench run ``test=lists``.
    * - M2
      - Each reset crossed into the other domain without a synchronizer.
      - Synchronize each reset in the other domain for the handshake state

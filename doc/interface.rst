@@ -262,6 +262,13 @@ The beam's return mode selects which returns are present: 0 first only,
 return present. Records leave in the order in which their beams finish,
 which is free between beams.
 
+While ``rec_ready`` is low, records of finished beams are stored until the
+output stage is full. From an idle block that takes 259 records (two in the
+output buffer, one in the read bank and 256 in the write bank). If the read
+bank was full when ``rec_ready`` fell, it takes up to 514. Further finished
+beams then wait in their slots, and no slot-free request is sent for them
+until records move again.
+
 Register port
 -------------
 
@@ -303,7 +310,7 @@ Address  Name              Type  Reset       Fields
                                              and hits
 =======  ================  ====  ==========  ===================================
 
-Writing a 1 to a ``FLAGS`` bit clears it. A flag set in the same cycle as the
+Bits outside the listed fields read 0. Writing a 1 to a ``FLAGS`` bit clears it. A flag set in the same cycle as the
 clear stays set. The counters are 32 bits and wrap. A box result and a hit
 discarded in the same cycle count 2.
 

@@ -171,7 +171,6 @@ module bhc_tb;
   bit rec_ready_hold;
   bit start_hold;
   bit response_hold;
-  bit hit_hold;
   bit latency_mode;
 
   // Stream state
@@ -185,6 +184,8 @@ module bhc_tb;
   int hit_current_slot;
   bit hit_busy;
   int inject_kind;
+  int candidates [$];
+  bit injected [16][SLOTS * RAYS];
   bit stale_box_pending;
   bit stale_hit_pending;
   logic [95:0] stale_box_data;
@@ -231,7 +232,6 @@ module bhc_tb;
   realtime last_clk_rise;
   realtime last_reg_rise;
   realtime last_rst_fall;
-  realtime last_rst_rise;
   bit monitors_on;
 
   // Register master
@@ -246,6 +246,8 @@ module bhc_tb;
   logic [5:0] master_request_address;
   logic [31:0] master_request_data;
   realtime ack_seen_time;
+  logic [31:0] master_read_data;
+  bit master_completed;
 
   // Reset requests
   bit reset_request;
@@ -253,8 +255,6 @@ module bhc_tb;
   bit reset_reg_domain;
   real reset_length;
   int reset_stale_mode;
-  logic [31:0] master_read_data;
-  bit master_completed;
 
   // Waits
   bit idle_watch;
@@ -814,39 +814,64 @@ module bhc_tb;
     return data;
   endfunction
 
+  // Picks a candidate that this kind of error has not met yet, while there is one
+  function automatic int pick_candidate(input int kind);
+    int fresh [$];
+    int choice;
+    foreach (candidates[index])
+      if (!injected[kind][candidates[index]])
+        fresh.push_back(candidates[index]);
+    if (fresh.size() > 0)
+      choice = fresh[random_below(fresh.size())];
+    else
+      choice = candidates[random_below(candidates.size())];
+    injected[kind][choice] = 1;
+    return choice;
+  endfunction
+
   // Builds the injected error for the current state, or reports that none fits now
   task automatic build_injection(output bit box_found, output logic [95:0] box_item_data, output bit hit_found,
                                  output logic [95:0] hit_item_data);
-    int candidates [$];
+    int choice;
     int slot;
     int ray;
 
     box_found = 0;
     hit_found = 0;
-    box_item_data = 0;
+    box_item_data = random_bits96();
     hit_item_data = 0;
+    candidates.delete();
     case (inject_kind)
       INJECT_INVALID_KIND, INJECT_BOX_AND_HIT: begin
-        box_item_data = random_bits96();
+        for (int index = 0; index < beams * RAYS; index++)
+          candidates.push_back(index);
+        choice = pick_candidate(INJECT_INVALID_KIND);
         box_item_data[95:94] = 2'd3;
-        box_item_data[93:90] = 4'(random_below(beams));
+        box_item_data[93:90] = 4'(choice / RAYS);
+        box_item_data[89:87] = 3'(choice % RAYS);
         box_found = 1;
       end
       INJECT_BAD_SLOT: begin
-        box_item_data = random_bits96();
+        for (int index = beams; index < SLOTS; index++)
+          candidates.push_back(index);
         box_item_data[95:94] = 2'(random_below(3));
-        box_item_data[93:90] = 4'(beams + random_below(SLOTS - beams));
+        box_item_data[93:90] = 4'(pick_candidate(inject_kind));
         box_found = 1;
       end
-      INJECT_BUSY_START, INJECT_EARLY_START: begin
+      INJECT_BUSY_START, INJECT_EARLY_START, INJECT_FREE_SLOT: begin
         for (int index = 0; index < beams; index++)
           if ((inject_kind == INJECT_BUSY_START && slot_state[index] == SLOT_ACTIVE)
-              || (inject_kind == INJECT_EARLY_START && slot_state[index] == SLOT_WAIT_FREE))
+              || (inject_kind == INJECT_EARLY_START && slot_state[index] == SLOT_WAIT_FREE)
+              || (inject_kind == INJECT_FREE_SLOT && slot_state[index] == SLOT_FREE))
             candidates.push_back(index);
         if (candidates.size() > 0) begin
-          box_item_data = random_bits96();
-          box_item_data[95:94] = 2'd0;
-          box_item_data[93:90] = 4'(candidates[random_below(candidates.size())]);
+          slot = pick_candidate(inject_kind);
+          if (inject_kind == INJECT_FREE_SLOT) begin
+            box_item_data = error_result(slot, random_below(RAYS));
+          end else begin
+            box_item_data[95:94] = 2'd0;
+            box_item_data[93:90] = 4'(slot);
+          end
           box_found = 1;
         end
       end
@@ -859,35 +884,29 @@ module bhc_tb;
             candidates.push_back(index);
         end
         if (candidates.size() > 0) begin
-          slot = candidates[random_below(candidates.size())];
-          box_item_data = error_result(slot / RAYS, slot % RAYS);
-          box_found = 1;
-        end
-      end
-      INJECT_FREE_SLOT: begin
-        for (int index = 0; index < beams; index++)
-          if (slot_state[index] == SLOT_FREE)
-            candidates.push_back(index);
-        if (candidates.size() > 0) begin
-          box_item_data = error_result(candidates[random_below(candidates.size())], random_below(RAYS));
+          choice = pick_candidate(inject_kind);
+          box_item_data = error_result(choice / RAYS, choice % RAYS);
           box_found = 1;
         end
       end
       default: ;
     endcase
+
+    candidates.delete();
     case (inject_kind)
       INJECT_FREE_HIT, INJECT_BOX_AND_HIT: begin
-        candidates.delete();
         for (int index = 0; index < beams; index++)
           if (slot_state[index] == SLOT_FREE)
             candidates.push_back(index);
         if (candidates.size() > 0) begin
-          hit_item_data = error_hit(candidates[random_below(candidates.size())]);
+          hit_item_data = error_hit(pick_candidate(INJECT_FREE_HIT));
           hit_found = 1;
         end
       end
       INJECT_BAD_SLOT_HIT: begin
-        hit_item_data = error_hit(beams + random_below(SLOTS - beams));
+        for (int index = beams; index < SLOTS; index++)
+          candidates.push_back(index);
+        hit_item_data = error_hit(pick_candidate(inject_kind));
         hit_found = 1;
       end
       default: ;
@@ -960,7 +979,7 @@ module bhc_tb;
       hit_current_kind = ITEM_ERROR;
       hit_data = inject_hit_data;
       hit_busy = 1;
-    end else if (!hit_busy && !hit_hold) begin
+    end else if (!hit_busy) begin
       eligible.delete();
       for (int index = 0; index < beams; index++) begin
         if (slot_state[index] == SLOT_ACTIVE && slot_hits_issued[index] < hit_count[slot_definition[index]]) begin
@@ -1117,6 +1136,12 @@ module bhc_tb;
       @(negedge reg_clk);
       if (!master_abort)
         cfg_req = 0;
+
+      // The request's fields are free once cfg_ack is 1
+      cfg_write = random_below(2) == 1;
+      cfg_addr = 6'(random_word());
+      cfg_wdata = random_word();
+
       edges = 0;
       while (!master_abort) begin
         @(posedge reg_clk);
@@ -1131,9 +1156,6 @@ module bhc_tb;
     end
     write_in_flight = 0;
     master_busy = 0;
-    cfg_write = random_below(2) == 1;
-    cfg_addr = 6'(random_word());
-    cfg_wdata = random_word();
   endtask
 
   // Hands an access to the master and returns once its request is raised
@@ -1337,7 +1359,6 @@ module bhc_tb;
     #(length);
     if (clk_reset) begin
       rst_n = 1;
-      last_rst_rise = $realtime;
       clk_edges_since_release = 0;
     end
     if (reg_reset)
@@ -1463,7 +1484,6 @@ module bhc_tb;
     #(release_time - 0.2);
     rst_n = 1;
     reg_rst_n = 1;
-    last_rst_rise = $realtime;
     clk_edges_since_release = 0;
     repeat (2)
       @(posedge reg_clk);
@@ -1498,6 +1518,8 @@ module bhc_tb;
     set_traffic(100, 100, 90, 90, 6);
     queue_random(300);
     wait_idle(40000, "workload");
+
+    // Cycles run from the first beam start accepted to the last record taken
     cycles = last_record_edge - workload_first_edge + 1;
     $display("FIGURE cycles %0d", cycles);
     $display("workload: %0d beams in %0d cycles", records_received, cycles);
@@ -1511,6 +1533,7 @@ module bhc_tb;
     wait_idle(20000, "same-beam burst");
     if (burst_hits == 0)
       fail("the burst beam sent no hits");
+
     // Cycles run from the first burst hit accepted to the last, both counted
     $display("FIGURE same_beam_hits %0d", burst_hits);
     $display("FIGURE same_beam_cycles %0d", burst_last_edge - burst_first_edge + 1);
@@ -1586,7 +1609,7 @@ module bhc_tb;
     end
     held = beams_written - records_received;
     $display("backpressure: %0d records held with rec_ready low", held);
-    // Each of the two output banks holds 256 records
+    // A full write bank alone holds 256 records, so fewer means the output stopped early
     if (held < 256)
       fail($sformatf("only %0d records held before the block stopped finishing beams", held));
     for (int slot = 0; slot < beams; slot++)
@@ -1674,9 +1697,10 @@ module bhc_tb;
     // Errors in traffic, with free slots left between beams
     set_traffic(95, 80, 80, 90, 8);
     start_rate = 30;
-    queue_random(60);
-    for (int round = 0; round < 4; round++) begin
-      repeat (30 + random_below(100))
+    for (int round = 0; round < 16; round++) begin
+      if (start_queue.size() < beams)
+        queue_random(beams);
+      repeat (10 + random_below(60))
         @(negedge clk);
       foreach (TRAFFIC_ERRORS[index])
         inject(TRAFFIC_ERRORS[index]);
@@ -1684,16 +1708,19 @@ module bhc_tb;
     wait_idle(40000, "protocol errors in traffic");
     check_registers();
 
-    // A result for a sub-ray whose next request is held in the block
-    queue_random(12);
-    for (int round = 0; round < 4; round++) begin
-      repeat (40 + random_below(40))
+    // Results for sub-rays that have finished or whose next request is held in the block
+    set_traffic(100, 80, 80, 90, 4);
+    for (int round = 0; round < 96; round++) begin
+      if (start_queue.size() < beams)
+        queue_random(beams);
+      repeat (10 + random_below(20))
         @(negedge clk);
       node_ready_hold = 1;
-      repeat (12)
+      repeat (8)
         @(negedge clk);
       inject(INJECT_WAITING_RAY);
-      repeat (4)
+      inject(INJECT_FINISHED_RAY);
+      repeat (2)
         @(negedge clk);
       node_ready_hold = 0;
     end
@@ -1913,6 +1940,9 @@ module bhc_tb;
     latency_mode = 0;
     idle_watch = 0;
     idle_edges = 0;
+    for (int kind = 0; kind < 16; kind++)
+      for (int index = 0; index < SLOTS * RAYS; index++)
+        injected[kind][index] = 0;
     idle_limit = 0;
     reset_request = 0;
     latency_maximum = 0;
@@ -1928,12 +1958,10 @@ module bhc_tb;
     last_clk_rise = 0;
     last_reg_rise = 0;
     last_rst_fall = 0;
-    last_rst_rise = 0;
     node_ready_hold = 1;
     rec_ready_hold = 0;
     start_hold = 0;
     response_hold = 0;
-    hit_hold = 0;
     set_traffic(100, 100, 100, 100, 4);
     clear_streams();
 

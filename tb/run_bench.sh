@@ -44,7 +44,8 @@ for entry in "${runs[@]}"; do
   read -r -a arguments <<< "$entry"
   status=0
   timeout 300 "$build/obj/bench" +verilator+seed+1 "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
-  verdict=$(sed '/^- .*: Verilog \$finish/,$d; /^- S i m u l a t i o n/,$d' "$log" | grep -v '^FIGURE ' | grep -v '^\s*$' | tail -n 1)
+  verdict=$(sed '/^- .*: Verilog \$finish/,$d; /^- S i m u l a t i o n/,$d' "$log" \
+    | grep -v '^FIGURE ' | grep -v '^\s*$' | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|%Fatal' "$log"; then
     passed=$((passed + 1))
     echo "pass  $name  $(grep '^FIGURE ' "$log" | tr '\n' ' ')"
