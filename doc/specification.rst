@@ -32,7 +32,7 @@ Hit list per beam              8 entries of range and intensity
 Throughput                     one hit and one box result per cycle
 Box result to next request     4 cycles without contention (limit 5)
 SRAM macros                    ``ceil(BEAMS / 2)`` x fakeregfile_128x64,
-                               2 x fakeram_256x128
+                               4 x fakeram_256x64 (two per output bank)
 =============================  ============================================
 
 Clocks, resets and modes
@@ -176,8 +176,11 @@ fires once, and the classifier reads the final list. Once the record is
 written to the output bank, the slot's list and counts are cleared and the
 dispatcher sends the slot-free request.
 
-Records are written into one 256x128 single-port SRAM while the other is
-read towards the packer. The banks swap only when the read bank has been
+Records are written into one 256x128 single-port bank while the other is
+read towards the packer. Each bank is two fakeram_256x64 macros side by
+side, one for each half of the record, because a fakeram_256x128 is taller
+than the die and its pins cannot be reached when it is turned (see
+``runs/place_r90.rst``). The banks swap only when the read bank has been
 read out and the write bank holds at least one record (review row R1). When
 the write bank is full and no swap is possible, the classifier stalls and
 finished beams wait in their slots. The hit path never stalls. Reads pass a
