@@ -263,9 +263,9 @@ return present. Records leave in the order in which their beams finish,
 which is free between beams.
 
 While ``rec_ready`` is low, records of finished beams are stored until the
-output stage is full. From an idle block that takes 259 records (two in the
-output buffer, one in the read bank and 256 in the write bank). If the read
-bank was full when ``rec_ready`` fell, it takes up to 514. Further finished
+output stage is full. From an idle block that takes 259 or 260 records (two
+in the output buffer, one or two in the read bank and 256 in the write
+bank). If the read bank was full when ``rec_ready`` fell, it takes 514. Further finished
 beams then wait in their slots, and no slot-free request is sent for them
 until records move again.
 
@@ -344,7 +344,7 @@ first ``clk`` edge in reset, so no stream transfer takes place while the
 domain is in reset. ``box_ready`` and ``hit_ready`` rise again within four
 ``clk`` cycles after ``rst_n`` rises, and a record offered earlier waits for
 them. The block then sends one slot-free request for every slot. The first
-of them moves no earlier than the edge at which ``box_ready`` and
+of them moves at least one edge after the edge at which ``box_ready`` and
 ``hit_ready`` rise, so a record held at an input port across the reset moves
 while no slot is free and no request is outstanding, and is discarded as a
 protocol error.

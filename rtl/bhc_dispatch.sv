@@ -119,7 +119,20 @@ module bhc_dispatch #(
     slot_grant = BEAMS'(round_robin(16'(slot_requests), 16'(slot_mask)));
   end
 
-  assign load = ~node_valid | node_ready;
+  // The port opens one edge after the input ports, so that a beam start held
+  // at the box port through a reset moves before any slot is free and is
+  // refused.
+  logic port_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= 1'b1;
+    end
+  end
+
+  assign load = port_open & (~node_valid | node_ready);
   assign take = load & (|slot_requests);
 
   always_comb begin

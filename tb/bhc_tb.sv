@@ -64,6 +64,7 @@ module bhc_tb;
   localparam int STALE_NONE = 0;
   localparam int STALE_HELD = 1;
   localparam int STALE_AFTER = 2;
+  localparam int STALE_START = 3;
 
   localparam int FLAG_BURST = 1;
   localparam int FLAG_OVERFLOW = 2;
@@ -166,12 +167,21 @@ module bhc_tb;
   int start_rate;
   int node_ready_rate;
   int rec_ready_rate;
+  int delay_min;
   int delay_max;
   bit node_ready_hold;
   bit rec_ready_hold;
   bit start_hold;
   bit response_hold;
   bit latency_mode;
+  bit answer_same_edge;
+  int duplicate_kind;
+  int ray_contexts;
+  int inject_subray;
+  int stale_result_kind;
+  int stale_start_slot;
+  int record_limit;
+  bit order_check;
 
   // Stream state
   int beams;
@@ -191,6 +201,10 @@ module bhc_tb;
   logic [95:0] stale_box_data;
   logic [95:0] stale_hit_data;
   int tag_counter;
+  bit early_request_pending;
+  logic [63:0] early_request;
+  box_item_t box_last_item;
+  longint box_last_edge;
 
   int slot_state [SLOTS];
   int slot_definition [SLOTS];
@@ -198,6 +212,8 @@ module bhc_tb;
   int slot_hits_sent [SLOTS];
   int slot_hits_issued [SLOTS];
   int slot_rays_done [SLOTS];
+  bit slot_root_sent [SLOTS];
+  logic [15:0] slot_finished_tag [SLOTS];
   int ray_position [SLOTS][RAYS];
   bit ray_outstanding [SLOTS][RAYS];
   bit ray_done [SLOTS][RAYS];
@@ -209,6 +225,10 @@ module bhc_tb;
   int records_outstanding;
   int records_received;
   longint last_record_edge;
+  logic [15:0] written_tags [$];
+  bit record_before_free [TAGS];
+  int times_passed [TAGS];
+  int order_slack;
 
   // Expected register contents since the last reset of clk
   int expected_errors;
@@ -248,6 +268,8 @@ module bhc_tb;
   realtime ack_seen_time;
   logic [31:0] master_read_data;
   bit master_completed;
+  int master_ack_hold;
+  bit master_keep_fields;
 
   // Reset requests
   bit reset_request;
@@ -255,6 +277,7 @@ module bhc_tb;
   bit reset_reg_domain;
   real reset_length;
   int reset_stale_mode;
+  real release_offset;
 
   // Waits
   bit idle_watch;
@@ -273,6 +296,11 @@ module bhc_tb;
   longint burst_first_edge;
   longint burst_last_edge;
   longint workload_first_edge;
+  int same_edge_results;
+  int same_edge_starts;
+  int duplicates_sent;
+  int context_waits;
+  int third_beam_waits;
 
   // Random numbers
 
@@ -422,11 +450,15 @@ module bhc_tb;
     inject_kind = INJECT_NONE;
     stale_box_pending = 0;
     stale_hit_pending = 0;
+    early_request_pending = 0;
+    box_last_edge = -1;
+    written_tags.delete();
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_state[slot] = SLOT_WAIT_FREE;
       slot_hits_sent[slot] = 0;
       slot_hits_issued[slot] = 0;
       slot_rays_done[slot] = 0;
+      slot_root_sent[slot] = 0;
       for (int ray = 0; ray < RAYS; ray++) begin
         ray_position[slot][ray] = 0;
         ray_outstanding[slot][ray] = 0;
@@ -436,6 +468,7 @@ module bhc_tb;
     for (int tag = 0; tag < TAGS; tag++) begin
       expect_valid[tag] = 0;
       expect_done[tag] = 0;
+      record_before_free[tag] = 0;
     end
     records_outstanding = 0;
     expected_errors = 0;
@@ -463,6 +496,7 @@ module bhc_tb;
     if (slot_rays_done[slot] != RAYS || slot_hits_sent[slot] != hit_count[definition])
       return;
     slot_state[slot] = SLOT_DONE;
+    slot_finished_tag[slot] = slot_tag[slot];
     expect_done[slot_tag[slot]] = 1;
     if ((definition_flags[definition] & FLAG_OVERFLOW) != 0)
       expected_flags[0] = 1;
@@ -481,12 +515,11 @@ module bhc_tb;
     dropped_maximum += longint'(maximum);
   endtask
 
-  task automatic queue_response(input int slot, input int ray, input logic [31:0] pointer);
+  task automatic build_response(input int slot, input int ray, input logic [31:0] pointer, output box_item_t item);
     longint key;
     int base;
     logic [31:0] control;
     logic [63:0] counts;
-    box_item_t item;
 
     key = longint'(slot_definition[slot]) << 32 | longint'(pointer);
     if (!node_index.exists(key))
@@ -511,7 +544,12 @@ module bhc_tb;
     item.kind = ITEM_RESPONSE;
     item.slot = slot;
     item.ray = ray;
-    item.due = edge_count + longint'(random_below(delay_max + 1));
+    item.due = edge_count + longint'(delay_min + random_below(delay_max - delay_min + 1));
+  endtask
+
+  task automatic queue_response(input int slot, input int ray, input logic [31:0] pointer);
+    box_item_t item;
+    build_response(slot, ray, pointer, item);
     box_queue.push_back(item);
   endtask
 
@@ -538,10 +576,16 @@ module bhc_tb;
         fail($sformatf("slot-free request %016h has a ray or node", request));
       if (slot_state[slot] == SLOT_DONE) begin
         beams_written += 1;
+        if (record_before_free[slot_finished_tag[slot]])
+          record_before_free[slot_finished_tag[slot]] = 0;
+        else
+          written_tags.push_back(slot_finished_tag[slot]);
+        times_passed[slot_finished_tag[slot]] = 0;
       end else if (slot_state[slot] != SLOT_WAIT_FREE) begin
         fail($sformatf("slot-free request for slot %0d, which is in state %0d", slot, slot_state[slot]));
       end
       slot_state[slot] = SLOT_FREE;
+      early_request_pending = 0;
       return;
     end
     if (kind != 0)
@@ -561,6 +605,13 @@ module bhc_tb;
       fail($sformatf("slot %0d ray %0d request %0d is node %08h, expected %08h (beam %0d)", slot, ray,
                      position, request[31:0], expected, definition));
     ray_outstanding[slot][ray] = 1;
+    slot_root_sent[slot] = 1;
+
+    // Its result was driven on this same edge
+    if (early_request_pending) begin
+      early_request_pending = 0;
+      return;
+    end
 
     if (latency_mode) begin
       latency_expected_requests -= 1;
@@ -593,6 +644,7 @@ module bhc_tb;
       slot_hits_sent[slot] = 0;
       slot_hits_issued[slot] = 0;
       slot_rays_done[slot] = 0;
+      slot_root_sent[slot] = 0;
       for (int index = 0; index < RAYS; index++) begin
         ray_position[slot][index] = 0;
         ray_outstanding[slot][index] = 0;
@@ -649,6 +701,36 @@ module bhc_tb;
     check_beam_done(slot);
   endtask
 
+  // Records leave in the order in which they were written. The bench sees that order only through the
+  // slot-free requests, which the dispatcher sends among the test-node requests, so a record may pass a
+  // few whose slots were freed before its own.
+  task automatic check_record_order(input logic [15:0] tag);
+    int position;
+    int passed;
+
+    position = -1;
+    foreach (written_tags[index]) begin
+      if (written_tags[index] == tag) begin
+        position = index;
+        break;
+      end
+    end
+    passed = position < 0 ? written_tags.size() : position;
+    if (order_check && passed > order_slack)
+      fail($sformatf("record for tag %04h left ahead of %0d records whose slots were freed before its own", tag,
+                     passed));
+    for (int index = 0; index < passed; index++) begin
+      times_passed[written_tags[index]] += 1;
+      if (order_check && times_passed[written_tags[index]] > order_slack)
+        fail($sformatf("record for tag %04h was passed by %0d records whose slots were freed after its own",
+                       written_tags[index], times_passed[written_tags[index]]));
+    end
+    if (position >= 0)
+      written_tags.delete(position);
+    else
+      record_before_free[tag] = 1;
+  endtask
+
   task automatic take_record(input logic [127:0] record);
     logic [15:0] tag;
     int definition;
@@ -681,6 +763,7 @@ module bhc_tb;
       end
       fail($sformatf("record %032h for tag %04h (beam %0d) differs from the model", record, tag, definition));
     end
+    check_record_order(tag);
     expect_valid[tag] = 0;
     records_outstanding -= 1;
     records_received += 1;
@@ -725,6 +808,11 @@ module bhc_tb;
     rec_moved = rec_valid && rec_ready;
     node_waiting = node_valid && !node_ready;
     node_waiting_data = node_data;
+    if (node_waiting && ray_contexts > 0 && node_data[63:62] == 2'd0 && contexts_taken() >= ray_contexts) begin
+      context_waits += 1;
+      if (node_data[61:58] == 4'd2)
+        third_beam_waits += 1;
+    end
     rec_waiting = rec_valid && !rec_ready;
     rec_waiting_data = rec_data;
 
@@ -733,12 +821,18 @@ module bhc_tb;
     else
       quiet_edges += 1;
 
+    if (box_moved && box_current.kind == ITEM_ERROR && box_data[95:94] == 2'd0 && node_moved
+        && node_data[63:62] == 2'd1 && node_data[61:58] == box_data[93:90])
+      $display("  a beam start that the bench counts as an error moved with the slot-free request of slot %0d",
+               node_data[61:58]);
     if (rec_moved)
       take_record(rec_data);
     if (node_moved)
       take_request(node_data);
     if (box_moved) begin
       box_busy = 0;
+      box_last_item = box_current;
+      box_last_edge = edge_count;
       take_box(box_current);
     end
     if (hit_moved) begin
@@ -760,10 +854,32 @@ module bhc_tb;
     return 1;
   endfunction
 
+  task automatic build_start(input int slot, output box_item_t item);
+    slot_definition[slot] = start_queue.pop_front();
+    slot_tag[slot] = next_tag();
+    item.data = random_bits96();
+    item.data[95:94] = 2'd0;
+    item.data[93:90] = 4'(slot);
+    item.data[79:64] = slot_tag[slot];
+    item.data[31:0] = definition_root[slot_definition[slot]];
+    item.kind = ITEM_START;
+    item.slot = slot;
+    item.ray = 0;
+    item.due = edge_count;
+  endtask
+
+  task automatic start_in_slot(input int slot);
+    box_item_t item;
+    if (slot_state[slot] != SLOT_FREE || start_queue.size() == 0)
+      fail($sformatf("no beam can start in slot %0d", slot));
+    slot_state[slot] = SLOT_STARTING;
+    build_start(slot, item);
+    box_queue.push_back(item);
+  endtask
+
   task automatic queue_start();
     int free_slots;
     int choice;
-    box_item_t item;
 
     free_slots = 0;
     for (int slot = 0; slot < beams; slot++)
@@ -775,19 +891,7 @@ module bhc_tb;
     for (int slot = 0; slot < beams; slot++) begin
       if (slot_state[slot] == SLOT_FREE) begin
         if (choice == 0) begin
-          slot_state[slot] = SLOT_STARTING;
-          slot_definition[slot] = start_queue.pop_front();
-          slot_tag[slot] = next_tag();
-          item.data = random_bits96();
-          item.data[95:94] = 2'd0;
-          item.data[93:90] = 4'(slot);
-          item.data[79:64] = slot_tag[slot];
-          item.data[31:0] = definition_root[slot_definition[slot]];
-          item.kind = ITEM_START;
-          item.slot = slot;
-          item.ray = 0;
-          item.due = edge_count;
-          box_queue.push_back(item);
+          start_in_slot(slot);
           return;
         end
         choice -= 1;
@@ -880,7 +984,8 @@ module bhc_tb;
           slot = index / RAYS;
           ray = index % RAYS;
           if (slot_state[slot] == SLOT_ACTIVE && !ray_outstanding[slot][ray]
-              && ray_done[slot][ray] == (inject_kind == INJECT_FINISHED_RAY))
+              && ray_done[slot][ray] == (inject_kind == INJECT_FINISHED_RAY)
+              && (inject_subray < 0 || inject_subray == index))
             candidates.push_back(index);
         end
         if (candidates.size() > 0) begin
@@ -915,6 +1020,46 @@ module bhc_tb;
       box_found = 0;
   endtask
 
+  function automatic int contexts_taken();
+    int taken;
+    taken = 0;
+    for (int slot = 0; slot < beams; slot++)
+      for (int ray = 0; ray < RAYS; ray++)
+        if (ray_outstanding[slot][ray])
+          taken += 1;
+    return taken;
+  endfunction
+
+  // Answers the request on node_data so that both move on the next edge
+  task automatic answer_request(output bit answered);
+    int kind;
+    int slot;
+    int ray;
+
+    answered = 0;
+    if (node_valid !== 1'b1 || node_ready_hold || ray_contexts > 0)
+      return;
+    kind = int'(node_data[63:62]);
+    slot = int'(node_data[61:58]);
+    ray = int'(node_data[57:55]);
+    if (slot >= beams)
+      return;
+    if (kind == 0 && slot_state[slot] == SLOT_ACTIVE && !ray_outstanding[slot][ray] && !ray_done[slot][ray]) begin
+      build_response(slot, ray, node_data[31:0], box_current);
+      same_edge_results += 1;
+    end else if (kind == 1 && start_queue.size() > 0
+                 && (slot_state[slot] == SLOT_WAIT_FREE || slot_state[slot] == SLOT_DONE)) begin
+      build_start(slot, box_current);
+      same_edge_starts += 1;
+    end else begin
+      return;
+    end
+    early_request_pending = 1;
+    early_request = node_data;
+    box_busy = 1;
+    answered = 1;
+  endtask
+
   task automatic drive_step();
     int eligible [$];
     int choice;
@@ -923,6 +1068,7 @@ module bhc_tb;
     int position;
     bit inject_box;
     bit inject_hit;
+    bit answered;
     logic [95:0] inject_box_data;
     logic [95:0] inject_hit_data;
 
@@ -951,11 +1097,23 @@ module bhc_tb;
     end
 
     // Box results
+    answered = 0;
     if (inject_box) begin
       box_current.kind = ITEM_ERROR;
       box_current.data = inject_box_data;
       box_busy = 1;
-    end else if (!box_busy && latency_gate()) begin
+    end else if (!box_busy && duplicate_kind >= 0 && box_last_edge == edge_count
+                 && box_last_item.kind == duplicate_kind) begin
+      // The same result again, one edge behind the first
+      box_current = box_last_item;
+      box_current.kind = ITEM_ERROR;
+      box_busy = 1;
+      duplicate_kind = -1;
+      duplicates_sent += 1;
+    end else if (!box_busy && answer_same_edge) begin
+      answer_request(answered);
+    end
+    if (!box_busy && !inject_box && latency_gate()) begin
       for (int index = 0; index < box_queue.size(); index++)
         if (box_queue[index].due <= edge_count && !(response_hold && box_queue[index].kind == ITEM_RESPONSE))
           eligible.push_back(index);
@@ -974,7 +1132,7 @@ module bhc_tb;
       box_data = random_bits96();
     end
 
-    // Triangle hits, one beam at a time while a burst beam has hits left
+    // Triangle hits from the beam's first root request on, one beam at a time while a burst beam has hits left
     if (inject_hit) begin
       hit_current_kind = ITEM_ERROR;
       hit_data = inject_hit_data;
@@ -982,7 +1140,8 @@ module bhc_tb;
     end else if (!hit_busy) begin
       eligible.delete();
       for (int index = 0; index < beams; index++) begin
-        if (slot_state[index] == SLOT_ACTIVE && slot_hits_issued[index] < hit_count[slot_definition[index]]) begin
+        if (slot_state[index] == SLOT_ACTIVE && slot_root_sent[index]
+            && slot_hits_issued[index] < hit_count[slot_definition[index]]) begin
           if ((definition_flags[slot_definition[index]] & FLAG_BURST) != 0) begin
             eligible.delete();
             eligible.push_back(index);
@@ -1015,7 +1174,13 @@ module bhc_tb;
     end
 
     node_ready = !node_ready_hold && random_below(100) < node_ready_rate;
+    if (answered)
+      node_ready = 1;
+    if (ray_contexts > 0 && contexts_taken() >= ray_contexts)
+      node_ready = 0;
     rec_ready = !rec_ready_hold && random_below(100) < rec_ready_rate;
+    if (record_limit >= 0 && records_received >= record_limit)
+      rec_ready = 0;
   endtask
 
   // Clocks
@@ -1095,6 +1260,12 @@ module bhc_tb;
     end
   end
 
+  task automatic free_request_fields();
+    cfg_write = random_below(2) == 1;
+    cfg_addr = 6'(random_word());
+    cfg_wdata = random_word();
+  endtask
+
   task automatic master_transfer();
     int edges;
 
@@ -1134,13 +1305,23 @@ module bhc_tb;
 
     if (master_completed) begin
       @(negedge reg_clk);
+
+      // The request's fields are free once cfg_ack is 1, and cfg_req may stay high for a while
+      for (int cycle = 0; cycle < master_ack_hold && !master_abort; cycle++) begin
+        if (!master_keep_fields)
+          free_request_fields();
+        @(negedge reg_clk);
+        if (master_abort)
+          break;
+        if (cfg_ack !== 1'b1)
+          fail("cfg_ack fell while cfg_req was still 1");
+        if (cfg_rdata != master_read_data)
+          fail("cfg_rdata changed while cfg_ack was 1");
+      end
       if (!master_abort)
         cfg_req = 0;
-
-      // The request's fields are free once cfg_ack is 1
-      cfg_write = random_below(2) == 1;
-      cfg_addr = 6'(random_word());
-      cfg_wdata = random_word();
+      if (!master_keep_fields)
+        free_request_fields();
 
       edges = 0;
       while (!master_abort) begin
@@ -1256,8 +1437,15 @@ module bhc_tb;
   task automatic wait_reset_phase(input real length);
     real now;
     real start;
+    real cycles;
     now = $realtime;
-    start = now + 0.05 + 0.001 * random_below(int'(clk_period * 1000.0));
+    if (release_offset < 0.0) begin
+      start = now + 0.05 + 0.001 * random_below(int'(clk_period * 1000.0));
+    end else begin
+      // The release lands that long after a rising edge of reg_clk
+      cycles = $ceil((now + 0.05 + length - clock_origin - reg_phase - release_offset) / (2.0 * reg_half));
+      start = clock_origin + reg_phase + release_offset + 2.0 * reg_half * cycles - length;
+    end
     while (edge_distance(start) < 0.03 || edge_distance(start + length) < 0.03)
       start += 0.011;
     #(start - now);
@@ -1271,17 +1459,33 @@ module bhc_tb;
     stale_hit_pending = 0;
     if (stale_mode == STALE_NONE)
       return;
+
+    // A beam start for a freed slot
+    if (stale_mode == STALE_START) begin
+      if (slot_state[stale_start_slot] != SLOT_FREE)
+        fail($sformatf("slot %0d is not free for a beam start held across the reset", stale_start_slot));
+      stale_box_data = random_bits96();
+      stale_box_data[95:94] = 2'd0;
+      stale_box_data[93:90] = 4'(stale_start_slot);
+      stale_box_data[79:64] = next_tag();
+      stale_box_data[31:0] = definition_root[random_below(definition_count)];
+      stale_box_pending = 1;
+      return;
+    end
+
     for (int index = 0; index < beams * RAYS; index++) begin
       slot = index / RAYS;
       ray = index % RAYS;
       if (slot_state[slot] == SLOT_ACTIVE && !ray_done[slot][ray]) begin
         stale_box_data = error_result(slot, ray);
+        if (stale_result_kind != 0)
+          stale_box_data[95:94] = 2'(stale_result_kind);
         stale_box_pending = 1;
         stale_hit_data = error_hit(slot);
         stale_hit_pending = 1;
       end
     end
-    if (box_busy && box_current.kind == ITEM_RESPONSE) begin
+    if (box_busy && box_current.kind == ITEM_RESPONSE && stale_result_kind == 0) begin
       stale_box_data = box_current.data;
       stale_box_pending = 1;
     end
@@ -1331,7 +1535,7 @@ module bhc_tb;
         write_disturbed = 1;
       end
       // A result or hit held across the reset is offered again once ready rises
-      if (stale_mode == STALE_HELD && stale_box) begin
+      if ((stale_mode == STALE_HELD || stale_mode == STALE_START) && stale_box) begin
         box_current.kind = ITEM_ERROR;
         box_current.data = stale_box_data;
         box_busy = 1;
@@ -1424,6 +1628,16 @@ module bhc_tb;
     end
   endtask
 
+  // While node_ready is held low, a beam that started since has no finished sub-ray to aim at
+  function automatic bit finished_ray_exists();
+    for (int slot = 0; slot < beams; slot++)
+      if (slot_state[slot] == SLOT_ACTIVE)
+        for (int ray = 0; ray < RAYS; ray++)
+          if (ray_done[slot][ray])
+            return 1;
+    return 0;
+  endfunction
+
   task automatic inject(input int kind);
     int edges;
     inject_kind = kind;
@@ -1459,6 +1673,7 @@ module bhc_tb;
     start_rate = 100;
     node_ready_rate = node;
     rec_ready_rate = rec;
+    delay_min = 0;
     delay_max = delay;
   endtask
 
@@ -1586,37 +1801,102 @@ module bhc_tb;
     register_check(REG_FLAGS, 32'h0, "FLAGS after clearing the overflow");
   endtask
 
-  task automatic run_backpressure();
+  // Waits until no slot has been freed for a while and returns the records held in the output stage
+  task automatic wait_output_full(output int held);
     int edges;
-    int free_before;
-    int held;
+    int written_before;
 
-    // Records pile up in the output banks until no slot is freed any more
-    set_traffic(100, 100, 50, 0, 4);
-    rec_ready_hold = 1;
-    queue_random(700);
     edges = 0;
-    free_before = beams_written;
+    written_before = beams_written;
     while (edges < 400) begin
       @(negedge clk);
       edges += 1;
-      if (beams_written != free_before) begin
-        free_before = beams_written;
+      if (beams_written != written_before) begin
+        written_before = beams_written;
         edges = 0;
       end
       if (start_queue.size() == 0)
         fail("the output banks took every record of the run");
     end
     held = beams_written - records_received;
-    $display("backpressure: %0d records held with rec_ready low", held);
-    // A full write bank alone holds 256 records, so fewer means the output stopped early
-    if (held < 256)
-      fail($sformatf("only %0d records held before the block stopped finishing beams", held));
+  endtask
+
+  task automatic check_output_full();
     for (int slot = 0; slot < beams; slot++)
       if (slot_state[slot] != SLOT_DONE)
         fail($sformatf("slot %0d is not waiting with a finished beam while the output is full", slot));
     register_check(REG_BEAMS_DONE, beams_written, "BEAMS_DONE with the output full");
     register_check(REG_STATUS, beams << 24 | (1 << beams) - 1, "STATUS with the output full");
+  endtask
+
+  task automatic run_backpressure();
+    int held;
+    int edges;
+    int written;
+    int moved;
+
+    // Sixteen ray contexts, with beams started in slots 0, 1 and 2 on consecutive edges right after reset.
+    // Results take 30 to 60 cycles, so the roots of two beams hold every context while the third beam's wait.
+    set_traffic(100, 100, 100, 100, 60);
+    delay_min = 30;
+    ray_contexts = 16;
+    start_hold = 1;
+    queue_group(1, 1);
+    @(negedge clk);
+    for (int slot = 0; slot < 3; slot++)
+      start_in_slot(slot);
+    start_queue.delete();
+    start_hold = 0;
+    wait_idle(20000, "three beams with sixteen ray contexts");
+    $display("backpressure: %0d cycles with a root request waiting for a ray context, %0d of them in slot 2",
+             context_waits, third_beam_waits);
+    if (context_waits == 0)
+      fail("no request waited for a ray context");
+    set_traffic(100, 100, 80, 100, 12);
+    queue_random(60);
+    wait_idle(40000, "traffic with sixteen ray contexts");
+    ray_contexts = 0;
+    check_registers();
+
+    // From idle, records pile up in the output stage until no slot is freed any more
+    order_check = 1;
+    order_slack = 2 * beams;
+    set_traffic(100, 100, 50, 0, 4);
+    rec_ready_hold = 1;
+    queue_random(900);
+    wait_output_full(held);
+    $display("backpressure: %0d records held with rec_ready low from idle", held);
+    if (held < 259)
+      fail($sformatf("only %0d records held from idle, the output stage takes 259", held));
+    check_output_full();
+
+    // Records move one at a time until the read bank is empty and the banks swap, which frees slots again.
+    // The full read bank then waits behind a new write bank.
+    written = beams_written;
+    moved = 0;
+    rec_ready_rate = 100;
+    while (beams_written == written) begin
+      record_limit = records_received + 1;
+      rec_ready_hold = 0;
+      edges = 0;
+      while (edges < 40 && beams_written == written) begin
+        @(negedge clk);
+        edges += 1;
+      end
+      if (records_received != record_limit)
+        fail("no record moved with rec_ready high");
+      moved += 1;
+      if (moved > 8)
+        fail($sformatf("no slot was freed after %0d records moved", moved));
+    end
+    rec_ready_hold = 1;
+    record_limit = -1;
+    wait_output_full(held);
+    $display("backpressure: the banks swapped after %0d records moved", moved);
+    $display("backpressure: %0d records held with both output banks full", held);
+    if (held < 514)
+      fail($sformatf("only %0d records held after the banks swapped, the output stage takes 514", held));
+    check_output_full();
 
     // Release, then toggle rec_ready in long stretches
     start_queue.delete();
@@ -1719,7 +1999,8 @@ module bhc_tb;
       repeat (8)
         @(negedge clk);
       inject(INJECT_WAITING_RAY);
-      inject(INJECT_FINISHED_RAY);
+      if (finished_ray_exists())
+        inject(INJECT_FINISHED_RAY);
       repeat (2)
         @(negedge clk);
       node_ready_hold = 0;
@@ -1751,6 +2032,206 @@ module bhc_tb;
     expected_flags[2] = 0;
     register_check(REG_FLAGS, 32'h0, "FLAGS after clearing the hit error");
     register_check(REG_PROTOCOL_ERRORS, expected_errors, "PROTOCOL_ERRORS after clearing FLAGS");
+
+    answer_at_request_edge();
+    duplicate_results();
+    sweep_waiting_rays();
+    single_access();
+    counter_after_many_errors();
+    hold_across_reset();
+  endtask
+
+  task automatic check_error_registers(input string when);
+    while (box_busy || hit_busy || inject_kind != INJECT_NONE)
+      @(negedge clk);
+    repeat (40)
+      @(posedge clk);
+    register_check(REG_PROTOCOL_ERRORS, expected_errors, {"PROTOCOL_ERRORS ", when});
+    register_check(REG_FLAGS, {29'h0, expected_flags}, {"FLAGS ", when});
+  endtask
+
+  task automatic clear_flags();
+    register_write(REG_FLAGS, 32'h7);
+    expected_flags = 3'b000;
+    register_check(REG_FLAGS, 32'h0, "FLAGS after clearing every bit");
+  endtask
+
+  // Results and beam starts that move on the edge at which their request moves
+  task automatic answer_at_request_edge();
+    set_traffic(100, 80, 100, 100, 4);
+    start_hold = 1;
+    answer_same_edge = 1;
+    same_edge_results = 0;
+    same_edge_starts = 0;
+    pulse_reset(1, 0, RESET_MINIMUM_NS, STALE_NONE);
+    queue_random(3 * beams);
+    wait_idle(40000, "answers on the edge of their request");
+    answer_same_edge = 0;
+    start_hold = 0;
+    $display("errors: %0d results and %0d beam starts moved with their request", same_edge_results,
+             same_edge_starts);
+    if (same_edge_starts != 3 * beams || same_edge_results < 10 * beams)
+      fail("too few results or beam starts moved on the edge of their request");
+    check_error_registers("after answers on the edge of their request");
+  endtask
+
+  // A second copy of a result or a beam start, one edge behind the first
+  task automatic duplicate_results();
+    int edges;
+
+    set_traffic(100, 80, 90, 90, 4);
+    queue_random(4 * beams);
+    duplicates_sent = 0;
+    for (int round = 0; round < 16; round++) begin
+      duplicate_kind = round % 2 == 0 ? ITEM_RESPONSE : ITEM_START;
+      edges = 0;
+      while (duplicate_kind >= 0) begin
+        @(negedge clk);
+        edges += 1;
+        if (edges > 5000)
+          fail($sformatf("no box item of kind %0d to repeat", duplicate_kind));
+      end
+    end
+    wait_idle(40000, "duplicate results");
+    if (duplicates_sent != 16)
+      fail($sformatf("%0d duplicates sent, expected 16", duplicates_sent));
+    check_error_registers("after duplicate results");
+    clear_flags();
+  endtask
+
+  // A result for every sub-ray while its request waits in the block, first for the roots and then in traffic
+  task automatic sweep_waiting_rays();
+    int active;
+    int edges;
+    int swept;
+
+    set_traffic(100, 80, 80, 90, 4);
+    node_ready_hold = 1;
+    queue_random(beams);
+    active = 0;
+    edges = 0;
+    while (active < beams) begin
+      @(negedge clk);
+      active = 0;
+      for (int slot = 0; slot < beams; slot++)
+        if (slot_state[slot] == SLOT_ACTIVE)
+          active += 1;
+      edges += 1;
+      if (edges > 1000)
+        fail("the beams of the sweep did not start");
+    end
+    repeat (30)
+      @(negedge clk);
+    for (int index = 0; index < beams * RAYS; index++) begin
+      inject_subray = index;
+      inject(INJECT_WAITING_RAY);
+    end
+    node_ready_hold = 0;
+
+    swept = 0;
+    queue_random(2 * beams);
+    for (int round = 0; round < 6; round++) begin
+      repeat (20 + random_below(40))
+        @(negedge clk);
+      node_ready_hold = 1;
+      repeat (30)
+        @(negedge clk);
+      for (int index = 0; index < beams * RAYS; index++) begin
+        if (slot_state[index / RAYS] == SLOT_ACTIVE && !ray_outstanding[index / RAYS][index % RAYS]
+            && !ray_done[index / RAYS][index % RAYS]) begin
+          inject_subray = index;
+          inject(INJECT_WAITING_RAY);
+          swept += 1;
+        end
+      end
+      node_ready_hold = 0;
+    end
+    inject_subray = -1;
+    wait_idle(40000, "results for requests waiting in the block");
+    $display("errors: %0d results for waiting requests in traffic", swept);
+    check_error_registers("after results for waiting requests");
+    clear_flags();
+  endtask
+
+  // Every access is performed once, however long cfg_req stays high after cfg_ack and whatever the fields then hold
+  task automatic single_access();
+    for (int round = 0; round < 16; round++) begin
+      master_ack_hold = round % 8;
+      master_keep_fields = round < 8;
+      inject(INJECT_INVALID_KIND);
+      repeat (20)
+        @(negedge clk);
+      register_post(1, REG_FLAGS, 32'h2);
+      wait (master_completed || !master_busy);
+      if (!master_completed)
+        fail("the write of FLAGS was aborted");
+      expected_flags[1] = 0;
+      repeat (random_below(3))
+        @(negedge clk);
+      inject(INJECT_INVALID_KIND);
+      wait (!master_busy);
+      check_error_registers("after a clear and a later error");
+    end
+
+    // A read returns the data of its own access
+    for (int round = 0; round < 16; round++) begin
+      master_ack_hold = random_below(6);
+      master_keep_fields = random_below(2) == 1;
+      inject(random_below(2) == 0 ? INJECT_INVALID_KIND : INJECT_BAD_SLOT_HIT);
+      check_error_registers("read after each error");
+      register_check(REG_STATUS, beams << 24, "STATUS between error counts");
+    end
+    master_ack_hold = 0;
+    master_keep_fields = 0;
+    clear_flags();
+  endtask
+
+  // Counters past 1024
+  task automatic counter_after_many_errors();
+    for (int count = 0; count < 600; count++)
+      inject(INJECT_BOX_AND_HIT);
+    check_error_registers("after many errors");
+    if (expected_errors < 1024)
+      fail($sformatf("only %0d errors counted", expected_errors));
+    clear_flags();
+  endtask
+
+  task automatic check_held_work(input int errors, input logic [2:0] flags, input string what);
+    wait_slots_free(200);
+    if (expected_errors != errors || expected_flags != flags)
+      fail($sformatf("the bench held %0d errors with flags %03b across the reset, planned %0d", expected_errors,
+                     expected_flags, errors));
+    check_error_registers({"after ", what, " held across rst_n"});
+    register_check(REG_STATUS, beams << 24, {"STATUS after ", what, " held across rst_n"});
+  endtask
+
+  // A beam start, an inner-node or leaf-closed result, and a hit held at the input ports across rst_n
+  task automatic hold_across_reset();
+    set_traffic(100, 80, 100, 100, 4);
+    for (int kind = 1; kind <= 2; kind++) begin
+      stale_result_kind = kind;
+      response_hold = 1;
+      queue_random(beams / 2);
+      repeat (100)
+        @(negedge clk);
+      pulse_reset(1, 0, RESET_MINIMUM_NS, STALE_HELD);
+      response_hold = 0;
+      start_queue.delete();
+      check_held_work(2, 3'b110, kind == 1 ? "an inner-node result and a hit" : "a leaf-closed result and a hit");
+    end
+    stale_result_kind = 0;
+
+    // A beam start for every slot, with the release of rst_n swept over a cycle of reg_clk
+    for (int step = 0; step < 8 * beams; step++) begin
+      release_offset = 0.25 + 0.5 * (step / beams);
+      stale_start_slot = step % beams;
+      pulse_reset(1, 0, RESET_MINIMUM_NS, STALE_START);
+      check_held_work(1, 3'b010, $sformatf("a beam start for slot %0d", stale_start_slot));
+    end
+    release_offset = -1.0;
+    queue_random(2 * beams);
+    wait_idle(40000, "traffic after work held across rst_n");
+    check_registers();
   endtask
 
   // A reset of clk, alone or with reg_clk, in traffic and with stale work offered after it ends
@@ -1938,6 +2419,23 @@ module bhc_tb;
     write_in_flight = 0;
     write_disturbed = 0;
     latency_mode = 0;
+    answer_same_edge = 0;
+    duplicate_kind = -1;
+    ray_contexts = 0;
+    inject_subray = -1;
+    stale_result_kind = 0;
+    stale_start_slot = 0;
+    record_limit = -1;
+    release_offset = -1.0;
+    order_check = 0;
+    order_slack = 0;
+    master_ack_hold = 0;
+    master_keep_fields = 0;
+    same_edge_results = 0;
+    same_edge_starts = 0;
+    duplicates_sent = 0;
+    context_waits = 0;
+    third_beam_waits = 0;
     idle_watch = 0;
     idle_edges = 0;
     for (int kind = 0; kind < 16; kind++)

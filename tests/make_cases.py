@@ -418,7 +418,8 @@ def make_backpressure():
     source = random.Random(505)
     configs = [(RESET_WINDOW, RESET_MODE)]
     definitions = [small_definition(source) for _ in range(40)]
-    definitions += [traffic_definition(source, 20, 28) for _ in range(8)]
+    # Deep beams in group 1, for the case with few ray contexts
+    definitions += [traffic_definition(source, 20, 28, group=1) for _ in range(8)]
     write_case("backpressure", configs, definitions)
 
 
