@@ -190,6 +190,75 @@ At one record every 24 cycles a bank fills in 6,144 cycles (6.6 us), which
 is the longest time the packer may hold ``rec_ready`` low before the
 intersection units see no freed slots.
 
+Sizes and margins
+-----------------
+
+The clock period is 1,066.6 ps. After 30 ps of setup uncertainty and a 5%
+late derate on the data path, a register-to-register path has about 985 ps
+for clock-to-output, logic, wires and setup at SS. The insert-merge loop is
+the longest path that cannot be cut: 24-bit comparisons against all eight
+entries, a one-hot select and one multiplexer level, about 20 cell levels.
+
+Each stream port is registered at the edge. The intersection units use
+480 ps of the cycle outside the block and the packer 420 ps, which leaves
+about 560 ps from an input pin to its port register and about 620 ps from
+an output register to the pin. The register port has 2.2 ns of its 4 ns
+cycle outside.
+
+========================================  ========================================
+Item                                      Size at ``BEAMS`` = 8
+========================================  ========================================
+Stack SRAM                                8 x 8 x 16 x 32 bits = 32,768 bits,
+                                          four 128x64 banks
+Top-of-stack and pending pointers         2 x 64 x 32 = 4,096 flops
+List store                                8 beams x 8 entries x 37 bits = 2,368
+                                          flops
+Output banks                              2 x 256 records of 128 bits
+Beam interval at 24 hits per beam         24 cycles (25.6 ns)
+Time to fill an output bank               256 x 24 = 6,144 cycles (6.55 us)
+========================================  ========================================
+
+The number of beam slots sets the size. Synthesis gave 42,772 cells at
+``BEAMS`` = 8 and 47,543 cells at ``BEAMS`` = 9, about 4,800 cells a slot.
+The first placement at ``BEAMS`` = 8 had 42,130 cells before the clock tree
+and timing repair (run ``place_r90``). ``BEAMS`` stays at 8 until the count
+after the clock tree and repair is known, since those add cells at either
+size.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle sized for 54% utilization of cells, taps and
+macros at the start, with the flops counted as scan flops. At ``BEAMS`` = 8
+that is 7,037 um2 of cells, 108 um2 of taps and 3,933 um2 of macros, which
+gives a core of about 288 x 71 um and a die of 289.44 x 72.36 um.
+
+The four stack banks stand in the south-east corner as two facing pairs
+(R0 and MY) whose pin edges face a shared channel for the bank interface
+logic. The top-of-stack flops, the stack control and the box ingress lie
+west of them, over the box and node pins. The output banks' four halves
+stand upright along the north edge, a few rows in, as two facing pairs with
+the classifier and output stage below them. The insert-merge engine sits in
+the centre-west over the hit pins, and the register block and its
+synchronizers at the west edge.
+
+=====================================  =======================
+Ports                                  Edge
+=====================================  =======================
+``hit_*``                              south, centre-west
+``box_*``, ``node_*``                  south, east
+``rec_*``                              north
+``cfg_*``, clocks, resets, ``scan_*``  west
+=====================================  =======================
+
+Every macro has a 2 um halo, and the channels between macros carry soft
+placement blockages. The floorplan script finds every object by query, so
+the macro count follows ``BEAMS``.
+
+The grid has M1 and M2 rails, M5 and M6 straps and M7 supply pins. M8 and
+M9 stay empty for the chip's grid. The SRAMs' M4 supply pins are reached by
+M5 straps in macro grids.
+
 Verification
 ------------
 

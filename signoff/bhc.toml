@@ -2,9 +2,12 @@
 include = "signoff/bhc.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
+odb = "build/flow/results/$stage.odb"
 gds = "build/flow/results/6_final.gds"
 
 [[macro]]
@@ -30,10 +33,84 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are inserted after synthesis"
 
+# Resets and the register-port handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["main_reset.first_stage", "main_reset.reset_out_n"]
+reason = "rst_n clears the clk domain's reset synchronizer asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["port_reset.first_stage", "port_reset.reset_out_n"]
+reason = "reg_rst_n clears the reg_clk domain's reset synchronizer asynchronously"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each taken into both domains by its own synchronizer"
+from = ["main_reset.reset_out_n", "port_reset.reset_out_n"]
+reason = "each domain's reset reaches the other domain's handshake through a two-flop synchronizer on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.request_level", "regs.acknowledge_level"]
+reason = "the request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.request_write", "regs.request_address", "regs.request_data"]
+to = ["regs.stage_write", "regs.stage_address", "regs.stage_data"]
+reason = "the request fields are held while the synchronized request level is up and are staged only on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.read_hold"]
+to = ["regs.cfg_rdata"]
+reason = "read data is held until the synchronized acknowledge level loads it into cfg_rdata"
+
+# Reserved and unused port bits
+[[allow]]
+what = "unread_input"
+names = ["box_data[80]", "box_data[81]", "box_data[82]", "box_data[83]",
+  "box_data[84]", "box_data[85]", "box_data[86]", "hit_data[36]",
+  "hit_data[37]", "hit_data[38]", "hit_data[43]", "hit_data[44]",
+  "hit_data[45]", "hit_data[46]", "hit_data[47]", "hit_data[48]",
+  "hit_data[49]", "hit_data[50]", "hit_data[51]", "hit_data[52]",
+  "hit_data[53]", "hit_data[54]", "hit_data[55]", "hit_data[56]",
+  "hit_data[57]", "hit_data[58]", "hit_data[59]", "hit_data[60]",
+  "hit_data[61]", "hit_data[62]", "hit_data[63]", "hit_data[64]",
+  "hit_data[65]", "hit_data[66]", "hit_data[67]", "hit_data[68]",
+  "hit_data[69]", "hit_data[70]", "hit_data[71]", "hit_data[72]",
+  "hit_data[73]", "hit_data[74]", "hit_data[75]", "hit_data[76]",
+  "hit_data[77]", "hit_data[78]", "hit_data[79]", "hit_data[80]",
+  "hit_data[81]", "hit_data[82]", "hit_data[83]", "hit_data[84]",
+  "hit_data[85]", "hit_data[86]", "hit_data[87]", "hit_data[88]",
+  "hit_data[89]", "hit_data[90]", "hit_data[91]", "hit_data[92]",
+  "hit_data[93]", "hit_data[94]", "hit_data[95]"]
+reason = "reserved bits of the box result and hit formats, and the hit's ray, which the list does not keep"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
+  "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+  "cfg_wdata[31]"]
+reason = "WINDOW has 24 bits, so the upper write data bits carry nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["node_data[32]", "node_data[33]", "node_data[34]",
+  "node_data[35]", "node_data[36]", "node_data[37]", "node_data[38]",
+  "node_data[39]", "node_data[40]", "node_data[41]", "node_data[42]",
+  "node_data[43]", "node_data[44]", "node_data[45]", "node_data[46]",
+  "node_data[47]", "node_data[48]", "node_data[49]", "node_data[50]",
+  "node_data[51]", "node_data[52]", "node_data[53]", "node_data[54]",
+  "node_data[63]"]
+reason = "reserved request bits and the upper kind bit of a request, since kinds 2 and 3 are never sent"
+
+[[allow]]
+what = "constant_output"
+names = ["node_data[61]"]
+reason = "the top bit of the slot number, which is 0 while BEAMS is 8 or less"
 
 # Each 256x128 output bank is two fakeram_256x64 halves, which share the
 # specification's 3.0 mW estimate of the bank.
