@@ -1,4 +1,4 @@
-# bhc physical flow through detailed placement
+# bhc physical flow
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -25,11 +25,16 @@ export SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.li
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-	$(ADDITIONAL_LIBS)
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+export FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz
+export MACRO_LIBS = $(ADDITIONAL_LIBS)
 export PLATFORM_DIR RESULTS REPORTS PROJECT_DIR
-export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL
-export PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS MACRO_ROUTE_LAYERS BEAMS
+export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL OUTPUT_CHANNEL
+export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN BEAMS
 export FUNC_SDC = $(PROJECT_DIR)/constraints/bhc_func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so our addition must come from the command line.
@@ -39,8 +44,8 @@ ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk
 	RESULTS_DIR=$(ORFS)/results LOG_DIR=$(ORFS)/logs REPORTS_DIR=$(ORFS)/reports OBJECTS_DIR=$(ORFS)/objects \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L"
 
-.PHONY: all synth floorplan place macro_access check clean FORCE
-all: place check
+.PHONY: all synth floorplan place macro_access cts route final power_sources check clean FORCE
+all: final check
 
 # A stage runs again only when the content of its inputs or settings changes.
 define stamp
@@ -73,7 +78,7 @@ synth: $(RESULTS)/1_synth.v
 
 # Floorplan, macros, pins and taps
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v $(SCRIPTS)/setup.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_EDGE_ROWS) $(STACK_CHANNEL))
+	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_EDGE_ROWS) $(STACK_CHANNEL) $(OUTPUT_CHANNEL))
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,2_1_floorplan)
@@ -119,9 +124,9 @@ $(STAMPS)/detail_place: $(RESULTS)/3_2_scan_stitch.odb $(SCRIPTS)/setup.tcl $(SC
 $(RESULTS)/3_3_detail_place.odb: $(STAMPS)/detail_place
 	$(call run_stage,detail_place,3_3_detail_place)
 
-# Pin access of the turned output SRAMs
+# Pin access of every macro
 $(STAMPS)/macro_access: $(RESULTS)/3_3_detail_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/macro_access.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(MACRO_ROUTE_LAYERS))
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS))
 
 $(REPORTS)/3_4_macro_access.rpt: $(STAMPS)/macro_access
 	$(call run_stage,macro_access,3_4_macro_access)
@@ -130,8 +135,78 @@ place: $(RESULTS)/3_3_detail_place.odb
 
 macro_access: $(REPORTS)/3_4_macro_access.rpt
 
+# Clock trees and timing repair at both corners
+$(STAMPS)/cts: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts,4_1_cts)
+
+$(STAMPS)/repair: $(RESULTS)/4_1_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/repair.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(RESULTS)/4_2_repair.odb: $(STAMPS)/repair
+	$(call run_stage,repair,4_2_repair)
+
+cts: $(RESULTS)/4_2_repair.odb
+
+# Routing and fill
+$(STAMPS)/global_route: $(RESULTS)/4_2_repair.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/global_route.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route
+	$(call run_stage,global_route,5_1_global_route)
+
+$(STAMPS)/detail_route: $(RESULTS)/5_1_global_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/detail_route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS))
+
+$(RESULTS)/5_2_detail_route.odb: $(STAMPS)/detail_route
+	$(call run_stage,detail_route,5_2_detail_route)
+
+$(STAMPS)/fill: $(RESULTS)/5_2_detail_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/fill.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RESULTS)/5_3_fill.odb: $(STAMPS)/fill
+	$(call run_stage,fill,5_3_fill)
+
+route: $(RESULTS)/5_3_fill.odb
+
+# ECO on the routed database
+$(STAMPS)/eco: $(RESULTS)/5_3_fill.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/eco.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/eco
+	$(call run_stage,eco,6_1_eco)
+
+# Hand-off views: DEF, netlist and GDS
+$(STAMPS)/final: $(RESULTS)/6_final.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/final.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/final
+	$(call run_stage,final,6_2_final)
+
+# The .lyt finds its LEFs relative to the DEF's folder, so it is written there.
+$(RESULTS)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(RESULTS)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=bhc -rd in_def=$(RESULTS)/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_3_gds.log 2>&1 || { tail -30 $(LOGS)/6_3_gds.log; exit 1; }
+	@! grep -i "warning.*\(via\|lef\)" $(LOGS)/6_3_gds.log
+
+# IR-drop feed points, written into the [power] table of the sign-off configuration
+power_sources: $(RESULTS)/6_final.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || { tail -30 $(LOGS)/power_sources.log; exit 1; }
+	@grep "^power_sources" $(LOGS)/power_sources.log
+
+final: $(RESULTS)/6_final.gds power_sources
+
 # Floorplan and scan targets
-check: $(RESULTS)/3_3_detail_place.odb
+check: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(SCRIPTS)/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 		|| { grep -h "^FAIL\|ERROR\|^Error" $(LOGS)/check_floorplan.log; exit 1; }

@@ -41,6 +41,7 @@ CORE_ASPECT = 4
 MACRO_HALO = 2.0
 MACRO_EDGE_ROWS = 4
 STACK_CHANNEL = 12.0
+OUTPUT_CHANNEL = 12.0
 
 # Power grid
 PDN_STRAP_PITCH = 10.8
@@ -49,5 +50,13 @@ PDN_STRAP_PITCH = 10.8
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 8
 
-# Macro pin access
-MACRO_ROUTE_LAYERS = M2 M7
+# Clock tree and timing repair, margins in ps
+SETUP_MARGIN = 5
+HOLD_MARGIN = 15
+
+# Routing, on M2 to M7 only
+ROUTING_LAYERS = M2 M7
+ROUTING_ADJUSTMENT = 0.25
+
+# IR-drop feed points, at the chip's M8 strap pitch
+SUPPLY_STRAP_PITCH = 20

@@ -53,29 +53,28 @@ set macros {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeregfile_128x64 { lappend stack_rams $inst }
-    fakeram_256x128 { lappend output_rams $inst }
+    fakeram_256x64 { lappend output_rams $inst }
   }
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set orientations {}
-foreach inst $stack_rams {
-  dict incr orientations [$inst getOrient]
-}
-set upright [expr {[dict size $orientations] <= 2 && ![llength [dict remove $orientations R0 MY]]}]
-set upright_count [expr {[dict exists $orientations R0] ? [dict get $orientations R0] : 0}]
-set mirrored_count [expr {[dict exists $orientations MY] ? [dict get $orientations MY] : 0}]
-set paired [expr {abs($upright_count - $mirrored_count) <= 1}]
-verdict stack_orientation [expr {$upright && $paired}] "stack SRAMs $orientations, pairs of R0 and MY"
-set turned 1
-foreach inst $output_rams {
-  if {[$inst getOrient] ne "R90"} {
-    set turned 0
+
+# Upright pairs: as many R0 as MY, and no other orientation
+proc paired {insts} {
+  set orientations {}
+  foreach inst $insts {
+    dict incr orientations [$inst getOrient]
   }
+  set upright [expr {[dict exists $orientations R0] ? [dict get $orientations R0] : 0}]
+  set mirrored [expr {[dict exists $orientations MY] ? [dict get $orientations MY] : 0}]
+  return [list [expr {$upright + $mirrored == [llength $insts] && abs($upright - $mirrored) <= 1}] $orientations]
 }
-verdict output_orientation [expr {$turned && [llength $output_rams] == 2}] \
-  "[llength $output_rams] output SRAMs, [lsort -unique [lmap inst $output_rams {$inst getOrient}]]"
+lassign [paired $stack_rams] ok orientations
+verdict stack_orientation $ok "stack SRAMs $orientations, pairs of R0 and MY"
+lassign [paired $output_rams] ok orientations
+verdict output_orientation [expr {$ok && [llength $output_rams] == 4}] \
+  "[llength $output_rams] output SRAM halves $orientations, pairs of R0 and MY"
 set beams [expr {[info exists ::env(BEAMS)] && $::env(BEAMS) ne "" ? $::env(BEAMS) : 8}]
 verdict stack_banks [expr {[llength $stack_rams] == ($beams + 1) / 2}] \
   "[llength $stack_rams] stack SRAMs for $beams beams"
@@ -86,6 +85,23 @@ foreach inst $macros {
   }
 }
 verdict macro_status $fixed "every macro is fixed"
+
+# Pin access of every macro, from the router's own search
+set access_file $::env(REPORTS)/3_4_macro_access.rpt
+set listed 0
+set without -1
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (R0|MY|R180|MX|R90|R270|MXR90|MYR90): [0-9]+ connected pins$} $line -> name]} {
+      incr listed
+    }
+    regexp {^pins without access: ([0-9]+)$} $line -> without
+  }
+  close $file
+}
+verdict macro_access [expr {$without == 0 && $listed == [llength $macros]}] \
+  "$listed of [llength $macros] macros searched, [expr {$without < 0 ? "no result" : "$without pins without an access point"}]"
 
 # Halos and keep-outs
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -190,7 +206,7 @@ foreach net [$block getNets] {
     lappend high "[$net getName] routed before the check"
   }
 }
-lassign $::env(MACRO_ROUTE_LAYERS) bottom_setting top_setting
+lassign $::env(ROUTING_LAYERS) bottom_setting top_setting
 verdict layers [expr {![llength $high] && [[$tech findLayer $top_setting] getRoutingLevel] <= [$top_routing getRoutingLevel]}] \
   "[llength $high] shapes above M7 [lrange [lsort -unique $high] 0 4], flow routes up to $top_setting"
 set supply_layers {}

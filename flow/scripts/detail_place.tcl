@@ -1,7 +1,7 @@
-# Detailed placement and the placed timing at the slow corner
+# Detailed placement, stage checks and placed timing
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 read_stage 3_2_scan_stitch
-read_sdc $::env(FUNC_SDC)
+read_constraints
 
 # Buffers for the new chain wires, with scan_en free as in global placement
 unset_case_analysis [get_ports scan_en]
@@ -14,20 +14,14 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies
+check_macros
+check_constrained
 
 write_stage 3_3_detail_place
 
-# Timing with placement parasitics
 estimate_parasitics -placement
-set report $::env(REPORTS)/3_3_timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 10 -format summary >> $report
-report_checks -path_delay max -fields {input_pin slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -format summary >> $report
+report_stage 3_3_detail_place
 
 # Cell counts
 set counts {}

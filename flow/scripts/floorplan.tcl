@@ -71,96 +71,73 @@ set output_rams {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeregfile_128x64 { lappend stack_rams [list [$inst getName] $inst] }
-    fakeram_256x128 { lappend output_rams [list [$inst getName] $inst] }
+    fakeram_256x64 { lappend output_rams [list [$inst getName] $inst] }
   }
 }
 set stack_rams [lmap item [lsort -dictionary -index 0 $stack_rams] {lindex $item 1}]
 set output_rams [lmap item [lsort -dictionary -index 0 $output_rams] {lindex $item 1}]
 
-# The first track of a layer and its pitch, in um
-proc track_grid {layer_name direction} {
-  set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
-  set lines [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-  return [list [ord::dbu_to_microns [lindex $lines 0]] [ord::dbu_to_microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]]
-}
-
-# Moves the macro by less than one track so that its first signal pin is centred on a track.
-proc align_pins {inst layer_name direction} {
-  lassign [track_grid $layer_name $direction] origin pitch
+# Moves the macro up by less than one M4 track, so that its pins are centred on the tracks.
+proc align_pins {inst} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridY] origin next
+  set pitch [expr {$next - $origin}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
   }
   set box [$iterm getBBox]
-  if {$direction eq "x"} {
-    set center [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  } else {
-    set center [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set shift [expr {$pitch - fmod($center - $origin, $pitch)}]
-  if {$shift >= $pitch - 0.0005} {
-    set shift 0.0
-  }
+  set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift [expr {($pitch - ($center - $origin) % $pitch) % $pitch}]
   lassign [$inst getLocation] x y
-  if {$direction eq "x"} {
-    $inst setLocation [expr {$x + [ord::microns_to_dbu $shift]}] $y
-  } else {
-    $inst setLocation $x [expr {$y + [ord::microns_to_dbu $shift]}]
-  }
+  $inst setLocation $x [expr {$y + $shift}]
 }
 
-proc place_ram {inst x y orientation pin_layer pin_direction} {
-  $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  align_pins $inst $pin_layer $pin_direction
-  $inst setPlacementStatus FIRM
+# Facing pairs from the right edge westwards: R0 on the right and MY on the left, so that both
+# pin edges face the channel between them. A soft blockage keeps the channel for the wiring.
+proc place_pairs {rams right bottom channel} {
+  set block [ord::get_db_block]
   set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-  odb::dbBox_create $inst $halo $halo $halo $halo
-}
-
-# Stack SRAMs: facing pairs from the south-east corner westwards, pins towards the pair's channel
-set ram_width [ord::dbu_to_microns [[[lindex $stack_rams 0] getMaster] getWidth]]
-set channel $::env(STACK_CHANNEL)
-set pair_width [expr {2 * $ram_width + $channel}]
-set pair_step [expr {$pair_width + 2 * $halo}]
-set stack_bottom [expr {$row_height * ceil(($core_bottom + $edge) / $row_height)}]
-set group_right [expr {$core_right - $edge}]
-set index 0
-foreach inst $stack_rams {
-  set pair_right [expr {$group_right - ($index / 2) * $pair_step}]
-  if {$index % 2 == 0} {
-    place_ram $inst [expr {$pair_right - $ram_width}] $stack_bottom R0 M4 y
-  } else {
-    place_ram $inst [expr {$pair_right - $pair_width}] $stack_bottom MY M4 y
+  set width [[[lindex $rams 0] getMaster] getWidth]
+  set channel [ord::microns_to_dbu $channel]
+  set pair_step [expr {2 * $width + $channel + 2 * $halo}]
+  set right [ord::microns_to_dbu $right]
+  set bottom [ord::microns_to_dbu $bottom]
+  set index 0
+  foreach inst $rams {
+    set pair_right [expr {$right - ($index / 2) * $pair_step}]
+    if {$index % 2 == 0} {
+      $inst setOrient R0
+      $inst setLocation [expr {$pair_right - $width}] $bottom
+    } else {
+      $inst setOrient MY
+      $inst setLocation [expr {$pair_right - 2 * $width - $channel}] $bottom
+    }
+    align_pins $inst
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    if {$index % 2 == 1} {
+      set left_box [$inst getBBox]
+      set right_box [[lindex $rams [expr {$index - 1}]] getBBox]
+      set blockage [odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+      $blockage setSoft
+    }
+    incr index
   }
-  incr index
-}
-set pairs [expr {($index + 1) / 2}]
-set group_left [expr {$group_right - $pairs * $pair_width - ($pairs - 1) * 2 * $halo}]
-
-# Output SRAMs: turned R90 with their pins facing south, side by side under the north edge
-set ram [lindex $output_rams 0]
-set turned_width [ord::dbu_to_microns [[$ram getMaster] getHeight]]
-set turned_height [ord::dbu_to_microns [[$ram getMaster] getWidth]]
-set output_top [expr {$row_height * floor(($core_top - $edge) / $row_height)}]
-set output_bottom [expr {$output_top - $turned_height}]
-set span [expr {[llength $output_rams] * $turned_width + ([llength $output_rams] - 1) * 2 * $halo}]
-set output_left [expr {($core_left + $core_right - $span) / 2}]
-set index 0
-foreach inst $output_rams {
-  place_ram $inst [expr {$output_left + $index * ($turned_width + 2 * $halo)}] $output_bottom R90 M5 x
-  incr index
 }
 
-# The pin channel of each stack pair carries the bank wiring, so it takes no logic at global placement.
-set stack_top [expr {$stack_bottom + [ord::dbu_to_microns [[[lindex $stack_rams 0] getMaster] getHeight]]}]
-for {set index 1} {$index < [llength $stack_rams]} {incr index 2} {
-  set channel_right [expr {$group_right - ($index / 2) * $pair_step - $ram_width}]
-  set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu [expr {$channel_right - $channel}]] [ord::microns_to_dbu $stack_bottom] \
-    [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu $stack_top]]
-  $blockage setSoft
-}
+# Stack SRAMs in the south-east corner
+set stack_bottom [expr {$row_height * ceil(($core_bottom + $edge) / $row_height)}]
+place_pairs $stack_rams [expr {$core_right - $edge}] $stack_bottom $::env(STACK_CHANNEL)
+
+# Output SRAM halves under the north edge, centred, one bank a pair
+set output_master [[lindex $output_rams 0] getMaster]
+set output_width [ord::dbu_to_microns [$output_master getWidth]]
+set output_height [ord::dbu_to_microns [$output_master getHeight]]
+set output_bottom [expr {$row_height * floor(($core_top - $edge) / $row_height) - $output_height}]
+set pairs [expr {([llength $output_rams] + 1) / 2}]
+set span [expr {$pairs * (2 * $output_width + $::env(OUTPUT_CHANNEL)) + ($pairs - 1) * 2 * $halo}]
+place_pairs $output_rams [expr {($core_left + $core_right + $span) / 2}] $output_bottom $::env(OUTPUT_CHANNEL)
+check_macros
 
 # Pins
 source $::env(PROJECT_DIR)/flow/scripts/pins.tcl

@@ -1,7 +1,7 @@
 # Global placement, pin order and electrical repair
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 read_stage 2_4_pdn
-read_sdc $::env(FUNC_SDC)
+read_constraints
 
 # scan_en is left free during placement and repair, so that its tree is buffered and the shift
 # paths are timed as well.
@@ -21,6 +21,9 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# The grid is checked after legalization, since check_power_grid finds no rail under a cell off its row.
+global_connect
 
 report_design_area
 puts "global_place: [llength [get_cells *]] instances"

@@ -22,23 +22,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 arrays break the V6 spacing rule of the deck, so the cuts are spread out.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# SRAMs: every macro stands upright, so its M4 supply pins run across the M5 straps of its own grid
 set halo $::env(MACRO_HALO)
-
-# Upright stack SRAMs: M4 supply pins run across the M5 straps
-define_pdn_grid -name stack_rams -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0 MY R180 MX} -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid stack_rams -layers {M4 M5}
-
-# Turned output SRAMs: their M4 supply pins now run upright, parallel to M5, so they are
-# tied to dense M6 straps through M4 to M6 via stacks.
-define_pdn_grid -name output_rams -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R90 R270 MXR90 MYR90} -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid output_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.5
-add_pdn_connect -grid output_rams -layers {M4 M6}
-add_pdn_connect -grid output_rams -layers {M6 M7} -cut_pitch {0.078 0.078}
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} \
+  -orient {R0 MY} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_stage 2_4_pdn

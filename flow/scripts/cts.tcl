@@ -1,0 +1,128 @@
+# Clock trees of clk and reg_clk
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+read_stage 3_3_detail_place
+read_constraints
+
+# The tree is routed on M5 and above, where a wire has a third of the platform's clock resistance.
+set_wire_rc -clock -layer M5
+
+# The tree builder gives macros a tree of their own, clocked well before the flops. The SRAM clock
+# pins are taken off the clock here and hung on the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[string match *clk [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+      lappend sram_clocks $pin [$pin getNet]
+      $pin disconnect
+    }
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# The leaf nets of the tree below a clock net: those that drive flops
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each SRAM on the nearest leaf of its own clock's tree
+foreach {pin net} $sram_clocks {
+  lassign [center $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $net] {
+    if {[$leaf getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [center [$leaf getFirstOutput]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+write_stage 4_1_cts
+report_stage 4_1_cts
+report_clock_skew >> $::env(REPORTS)/4_1_cts.rpt
+report_clock_latency >> $::env(REPORTS)/4_1_cts.rpt
+
+# Clock arrival of the port registers against the mean of their clock, at each corner
+set report [open $::env(REPORTS)/4_1_port_registers.rpt w]
+foreach {clock patterns} {clk {box_* hit_* node_* rec_*} reg_clk {cfg_*}} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] $corners
+  }
+  set registers {}
+  foreach path [find_timing_paths -from [get_ports -filter "direction == input" $patterns] \
+      -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    lappend registers [file dirname [get_full_name [get_property $path endpoint]]]
+  }
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output" $patterns] \
+      -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    lappend registers [file dirname [get_full_name [get_property $path startpoint]]]
+  }
+  dict for {corner mean} $means {
+    set worst 0.0
+    set count 0
+    foreach register [lsort -unique $registers] {
+      if {![dict exists $arrivals $register/CLK $corner]} {
+        continue
+      }
+      incr count
+      set worst [expr {max($worst, abs([dict get $arrivals $register/CLK $corner] - $mean))}]
+    }
+    puts $report [format "%s %s: mean %.1f ps, %d port registers, furthest %.1f ps from the mean" \
+      $clock $corner [expr {$mean * 1e12}] $count [expr {$worst * 1e12}]]
+  }
+}
+close $report

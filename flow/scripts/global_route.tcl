@@ -1,0 +1,30 @@
+# Global routing on M2 to M7, with timing on the routed estimate
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+read_stage 4_2_repair
+set ::clock_tree_built 1
+read_constraints
+
+lassign $::env(ROUTING_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment $bottom-$top $::env(ROUTING_ADJUSTMENT)
+
+# global_route stops on overflow, which fails the stage.
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_before_repair
+
+# Repair on the routed estimate, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt
+check_supplies
+
+write_stage 5_1_global_route
+estimate_parasitics -global_routing
+report_stage 5_1_global_route

@@ -1,0 +1,20 @@
+# Setup and hold repair at the slow and fast corners together
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+read_stage 4_1_cts
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+write_stage 4_2_repair
+estimate_parasitics -placement
+report_stage 4_2_repair
