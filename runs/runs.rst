@@ -48,3 +48,13 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`place_r90`
+   * - place_halves
+     - ``3805616``
+     - detailed placement
+     - 0.0
+     - 0
+     - -4.5 (FF)
+     - -
+     - -
+     - 20,944
+     - :doc:`place_halves`
