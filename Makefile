@@ -6,7 +6,7 @@ THREADS ?= 8
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RESULTS := build/flow/results
 
-.PHONY: ci test model-test bench elaborate function early place check-floorplan model clean
+.PHONY: ci test model-test bench elaborate function early place check-floorplan model own-checks own-checks-planted final signoff clean
 
 # CI: everything that runs on every landing
 ci: model-test elaborate function place check-floorplan early
@@ -49,6 +49,27 @@ check-floorplan: place
 # Constraints and taps on the placed database
 early: place
 	signoff run signoff/bhc.toml --early $(FLOW_RESULTS)/3_3_detail_place.odb -j $(THREADS) --out build/signoff/early
+
+# Layout through GDS, with the final netlist and the power sources of IR drop
+final:
+	$(MAKE) -C flow final THREADS=$(THREADS)
+
+# The project's own sign-off checks on the final database, beside the signoff command
+OWN_DATABASE ?=
+own-checks:
+	scripts/own_checks.sh $(OWN_DATABASE)
+
+# Every own check on its planted fault, where each one must fail
+own-checks-planted:
+	scripts/own_checks.sh --plant $(OWN_DATABASE)
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the own checks.
+# A miss fails unless signoff/pending lists it.
+signoff: final
+	status=0; \
+	signoff run signoff/bhc.toml -j $(THREADS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # Murphi models, outside CI
 model:

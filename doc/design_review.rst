@@ -82,8 +82,13 @@ Serious
        the gate's enable stayed 0 during reset.
      - Every gate's enable is forced on while its domain's reset is
        asserted, and the gate latch is counted in the minimum reset length.
-     - Reset runs from random start states. The four-state reset
-       simulation belongs to the layout sign-off and is not run yet.
+     - The bench's reset runs from random start states
+       (``test=reset_clk``, ``reset_both`` and ``stack`` with Verilator's
+       random initial values), which fail when the reset term of a list
+       store's gate enable is removed. The four-state simulation
+       ``scripts/reset_x.sh`` shows no control output unknown after reset,
+       on the RTL and on the netlist, but it does not see that fault,
+       because the gated registers hold only data.
    * - R9
      - The four stack SRAMs did not fit in a row along the south edge with
        their halos.

@@ -1,0 +1,92 @@
+#!/bin/bash
+# The project's own sign-off checks, beside the signoff command
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+OUT=build/own/own_checks
+rm -rf $OUT
+mkdir -p $OUT
+
+# With --plant every check runs on its planted fault, and each one must fail.
+plant=""
+if [ "${1:-}" = "--plant" ]; then
+  plant=--plant
+  shift
+fi
+database=${1:-}
+netlist=$database
+if [ -z "$database" ]; then
+  database=build/flow/results/6_final.odb
+  netlist=$database
+  [ -f build/flow/results/6_final.v ] && netlist=build/flow/results/6_final.v
+fi
+
+openroad_check() {
+  local script=$1
+  DATABASE=$database PLANT=$([ -n "$plant" ] && echo 1 || echo 0) \
+    openroad -no_init -no_splash -exit -threads 1 scripts/$script.tcl
+}
+
+# Final netlist, macro models in tb/models and the kit's Verilog cells. The scan
+# shift is the longest check, so it runs beside the others.
+scripts/scan_shift.sh $plant $netlist > $OUT/scan_shift.log 2>&1 &
+scan_pid=$!
+
+# RTL of design.json, tb/models, final netlist and the kit's Verilog cells
+scripts/reset_x.sh $plant $netlist > $OUT/reset_x.log 2>&1
+echo $? > $OUT/reset_x.status
+
+# Final database
+openroad_check vt_mix > $OUT/vt_mix.log 2>&1
+echo $? > $OUT/vt_mix.status
+
+# Last floorplan stage (2_*.odb) and final database
+openroad_check outline > $OUT/outline.log 2>&1
+echo $? > $OUT/outline.status
+
+# Final database, both modes' SDC, the kit's SS and FF Liberty, and extracted parasitics
+scripts/clock_tree.sh $plant $database > $OUT/clock_tree.log 2>&1
+echo $? > $OUT/clock_tree.status
+
+wait $scan_pid
+echo $? > $OUT/scan_shift.status
+
+passed=0
+failed=0
+listed=0
+for check in scan_shift reset_x vt_mix outline clock_tree; do
+  log=$OUT/$check.log
+  grep -E "^(PASS|FAIL|planted)" $log
+  if [ "$(cat $OUT/$check.status)" = 0 ] && grep -q "^PASS" $log && ! grep -q "^FAIL" $log; then
+    result=pass
+  else
+    result=fail
+  fi
+  if [ -n "$plant" ]; then
+    # A planted run counts only when the check has planted its fault and then failed.
+    if [ $result = fail ] && grep -q "^planted" $log; then
+      echo "$check failed on its planted fault"
+      passed=$((passed + 1))
+    else
+      echo "$check did not fail on its planted fault"
+      failed=$((failed + 1))
+    fi
+  elif [ $result = pass ]; then
+    passed=$((passed + 1))
+  elif grep -qE "^$check[[:space:]]" signoff/pending 2>/dev/null; then
+    # A miss that signoff/pending lists stays open and does not stop make signoff.
+    echo "$check failed and is listed in signoff/pending, see $log"
+    failed=$((failed + 1))
+    listed=$((listed + 1))
+  else
+    echo "$check failed, see $log"
+    failed=$((failed + 1))
+  fi
+done
+if [ -n "$plant" ]; then
+  echo "$passed failed on their planted faults, $failed did not"
+else
+  echo "$passed passed, $failed failed"
+  [ $listed = 0 ] || echo "$listed of the failures listed in signoff/pending"
+fi
+[ $((failed - listed)) = 0 ]
