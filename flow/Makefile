@@ -195,7 +195,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt
 		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_3_gds.log 2>&1 || { tail -30 $(LOGS)/6_3_gds.log; exit 1; }
-	@! grep -i "warning.*\(via\|lef\)" $(LOGS)/6_3_gds.log
+	@! grep -i "warning" $(LOGS)/6_3_gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match"
 
 # IR-drop feed points, written into the [power] table of the sign-off configuration
 power_sources: $(RESULTS)/6_final.odb

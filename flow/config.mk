@@ -52,7 +52,7 @@ SCAN_CHAINS = 8
 
 # Clock tree and timing repair, margins in ps
 SETUP_MARGIN = 5
-HOLD_MARGIN = 15
+HOLD_MARGIN = 10
 
 # Routing, on M2 to M7 only
 ROUTING_LAYERS = M2 M7

@@ -7,7 +7,8 @@ read_constraints
 set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, clocked well before the flops. The SRAM clock
-# pins are taken off the clock here and hung on the register tree once it is built.
+# pins are taken off the clock here, and each SRAM gets a leaf buffer of the register tree once it
+# is built.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -16,7 +17,8 @@ foreach inst [$block getInsts] {
   }
   foreach pin [$inst getITerms] {
     if {[string match *clk [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
-      lappend sram_clocks $pin [$pin getNet]
+      dict lappend sram_clocks $inst $pin
+      set sram_root [$pin getNet]
       $pin disconnect
     }
   }
@@ -44,7 +46,7 @@ proc leaf_nets {net} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         incr flops
       }
     }
@@ -60,12 +62,15 @@ proc center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM on the nearest leaf of its own clock's tree
-foreach {pin net} $sram_clocks {
-  lassign [center $pin] x y
+# Each SRAM on a buffer of its own at its clock pins, driven from one level above the nearest leaf
+# buffer. The SRAM's clock pin and wire load that buffer more than a flop cluster does, and the
+# SRAM needs 50 ps of hold on its inputs, so it is clocked a little ahead of the flops.
+set index 0
+dict for {inst pins} $sram_clocks {
+  lassign [center [lindex $pins 0]] x y
   set best ""
   set best_distance 0
-  foreach leaf [leaf_nets $net] {
+  foreach leaf [leaf_nets $sram_root] {
     if {[$leaf getFirstOutput] eq "NULL"} {
       continue
     }
@@ -76,8 +81,23 @@ foreach {pin net} $sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {[$parent getFirstOutput] ne "NULL"} {
+    set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s on %s" [$inst getName] [[$leaf_buffer getMaster] getName] [$parent getName]]
+  incr index
 }
 
 detailed_placement

@@ -3,9 +3,9 @@ source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 read_stage 5_1_global_route
 
 lassign $::env(ROUTING_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
 set drc_report $::env(REPORTS)/5_2_route_drc.rpt
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # Markers left by the router stop the flow, with the database kept for a look.
 set file [open $drc_report]

@@ -38,11 +38,14 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     return $pins
   }
 
+  lassign $::env(ROUTING_LAYERS) bottom top
+  set_routing_layers -signal $bottom-$top -clock M4-$top
   remove_fillers
   set before [net_pins $block]
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
 
   # Only new and resized cells move in legalization.
   set locked {}
@@ -86,10 +89,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   puts "eco: $rerouted nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_eco_congestion.rpt
 
-  lassign $::env(ROUTING_LAYERS) bottom top
   set drc_report $::env(REPORTS)/6_1_eco_drc.rpt
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set file [open $drc_report]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file

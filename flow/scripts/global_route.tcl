@@ -19,7 +19,8 @@ report_stage 5_1_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt

@@ -8,7 +8,11 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# The kit's delay cells fall under the platform's bar on small cells. Hold repair alone may use
+# them, since the SRAM inputs (50 ps of hold) and the scan paths need more delay than one buffer.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
 
 detailed_placement
 optimize_mirroring
