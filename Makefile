@@ -27,7 +27,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_CELLS := read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
 elaborate:
 	@mkdir -p build/elaborate
-	@for beams in 6 8 12; do \
+	@for beams in 6 7 8 12; do \
 	  yosys -q -l build/elaborate/beams_$$beams.log -p "$(KIT_CELLS) read_slang -G BEAMS=$$beams --top bhc $(RTL); hierarchy -check -top bhc; flatten; stat" >/dev/null \
 	    || { echo "elaborate: BEAMS=$$beams failed"; exit 1; }; \
 	  banks=$$(grep -E '^\s+[0-9]+\s+.*fakeregfile_128x64' build/elaborate/beams_$$beams.log | tail -1 | awk '{print $$1}'); \

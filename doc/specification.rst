@@ -25,8 +25,8 @@ Item                           Value
 =============================  ============================================
 Main clock ``clk``             1.0666 ns (937.5 MHz), all units and SRAMs
 Register clock ``reg_clk``     4.0 ns (250 MHz), asynchronous to ``clk``
-Beam slots ``BEAMS``           8 (6 to 12 accepted)
-Sub-rays                       ``8 * BEAMS`` = 64
+Beam slots ``BEAMS``           7 (6 to 12 accepted)
+Sub-rays                       ``8 * BEAMS`` = 56
 Stack per sub-ray              1 entry in flops and 16 in SRAM
 Hit list per beam              8 entries of range and intensity
 Throughput                     one hit and one box result per cycle
@@ -206,32 +206,36 @@ an output register to the pin. The register port has 2.2 ns of its 4 ns
 cycle outside.
 
 ========================================  ========================================
-Item                                      Size at ``BEAMS`` = 8
+Item                                      Size at ``BEAMS`` = 7
 ========================================  ========================================
-Stack SRAM                                8 x 8 x 16 x 32 bits = 32,768 bits,
-                                          four 128x64 banks
-Top-of-stack and pending pointers         2 x 64 x 32 = 4,096 flops
-List store                                8 beams x 8 entries x 37 bits = 2,368
+Stack SRAM                                7 x 8 x 16 x 32 bits = 28,672 bits,
+                                          four 128x64 banks, the last half used
+Top-of-stack and pending pointers         2 x 56 x 32 = 3,584 flops
+List store                                7 beams x 8 entries x 37 bits = 2,072
                                           flops
 Output banks                              2 x 256 records of 128 bits
 Beam interval at 24 hits per beam         24 cycles (25.6 ns)
 Time to fill an output bank               256 x 24 = 6,144 cycles (6.55 us)
 ========================================  ========================================
 
-The number of beam slots sets the size. Synthesis gave 42,772 cells at
-``BEAMS`` = 8 and 47,543 cells at ``BEAMS`` = 9, about 4,800 cells a slot.
-The first placement at ``BEAMS`` = 8 had 42,130 cells before the clock tree
-and timing repair (run ``place_r90``). ``BEAMS`` stays at 8 until the count
-after the clock tree and repair is known, since those add cells at either
-size.
+The number of beam slots sets the size. Synthesis gave 38,267 cells at
+``BEAMS`` = 7, 42,646 at 8 and 47,543 at 9, about 4,400 cells a slot. The
+clock tree and the timing repair add about 23% to the placed count, most of
+it hold buffers on the scan paths and the SRAM inputs. After global routing
+the layout had 46,604 cells at ``BEAMS`` = 7 and 51,646 at 8 (run
+``size_beams``). The size target of about 48,000 placed cells counts the
+cells that scan, the tree and repair add, so ``BEAMS`` is set to 7, which
+comes nearest. The stack still needs four banks, and the last one is half
+used.
 
 Floorplan
 ---------
 
 The die is a 4:1 rectangle sized for 54% utilization of cells, taps and
 macros at the start, with the flops counted as scan flops. At ``BEAMS`` = 8
-that is 7,037 um2 of cells, 108 um2 of taps and 3,933 um2 of macros, which
-gives a core of about 288 x 71 um and a die of 289.44 x 72.36 um.
+that is 7,043 um2 of cells, 108 um2 of taps and 3,933 um2 of macros, which
+gives a core of 288.36 x 71.28 um and a die of 289.44 x 72.36 um. At
+``BEAMS`` = 7 the die is 280.80 x 70.20 um (19,712 um2) at 53.8%.
 
 The four stack banks stand in the south-east corner as two facing pairs
 (R0 and MY) whose pin edges face a shared channel for the bank interface

@@ -58,3 +58,23 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`place_halves`
+   * - size_beams
+     - ``27a43a8`` at ``BEAMS`` = 7 and 8
+     - global route
+     - 0.0 and -4.4
+     - 0 and -8.1
+     - -7.3 and 0.0 (FF)
+     - 0
+     - -
+     - 20,944 and 19,712
+     - :doc:`size_beams`
+   * - route_b8
+     - ``27a43a8``, flow ``1f49e34``
+     - GDS, sign-off timing, layout, DRC, LVS
+     - +19.0 (sign-off)
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`route_b8`
