@@ -101,8 +101,10 @@ Serious
        ``box_ready``. The block hung.
      - One pending request per sub-ray and one slot-free flag per slot in
        the dispatcher. ``box_ready`` never depends on ``node_ready``.
-     - Bench run ``test=backpressure`` holds ``node_ready`` low while box
-       results keep arriving. Murphi model ``request_protocol.m``.
+     - Bench run ``test=backpressure``, whose intersection-unit model has
+       only 16 ray contexts and starts beams in slots 0, 1 and 2 right after
+       reset, and which holds ``node_ready`` low while box results keep
+       arriving. Murphi model ``request_protocol.m``.
    * - D2
      - Each reset's copy in the other domain asserted asynchronously, so a
        ``reg_rst_n`` near a ``clk`` edge could load part of a window write,
