@@ -78,3 +78,13 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 20,944
      - :doc:`route_b8`
+   * - signoff_b8
+     - ``27a43a8``, flow ``1f49e34``
+     - whole sign-off
+     - +19.0
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_b8`

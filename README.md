@@ -48,7 +48,7 @@ Open items, each with its figure in `signoff/pending`:
 - Port-register skew (60.3 ps against 53.3 ps on one register), clock-pin slew at TT and the slew on 25 scan-enable pins.
 - Power and IR drop cannot run. The specification's power estimate names fakeram_256x128, while each output bank is now two fakeram_256x64 halves (see `runs/place_r90.rst`), so the block has eight SRAM macros instead of six.
 - Our clock-tree check: 496 ps of insertion and 100 ps of skew on clk at SS against our targets of 350 ps and 60 ps.
-- The whole sign-off run (gate-level simulation, equivalence and the other function and logic checks on the final netlist) has not been read yet.
+- The first whole sign-off run (run `signoff_b8`, on the `BEAMS` = 8 layout) passed 23 checks, gate-level simulation, equivalence, crossings, DRC and LVS among them, and failed only on the items above and on `record`, which has no row in `runs/signoff.csv` yet.
 - The flow is one flat level, so there is no timing across a hierarchy to check.
 
 ## Tools
