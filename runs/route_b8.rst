@@ -68,3 +68,23 @@ Not run on this layout: the function and logic groups (gate-level
 simulation, equivalence, structure and crossings on the final netlist) and
 the project group. Setup came out 19 ps better at sign-off than in the
 flow.
+
+Own checks
+----------
+
+``scripts/own_checks.sh build/flow/results/6_final.odb`` on this layout::
+
+    PASS scan_shift: 8 chains shifted at 10 ns from build/flow/results/6_final.odb
+    PASS reset_x: rtl
+    PASS reset_x: netlist
+    PASS vt_mix: 0 SLVT of 51646 standard cells (0.00%, 0.00% of their area), flavors L 51646, limit 25% of cells
+    PASS utilization: 53.86% in 2_4_pdn.odb (42638 cells, 3262 taps, 8 macros, 11069.7 of 20554.3 um2), target 54% within 0.5 points
+    PASS outline: 6_final.odb die 289.440 x 72.360 um, 4.0000:1
+    FAIL clock_tree: clk at SS: 10381 sinks, insertion min 352.1 mean 394.4 max 455.8 ps, skew 103.7 ps, targets 350 and 60 ps
+    PASS clock_tree: reg_clk at SS: 75 sinks, insertion min 62.5 mean 63.5 max 64.6 ps, skew 2.1 ps
+    PASS clock_tree: clk at FF: insertion min 209.2 mean 244.2 max 279.4 ps, skew 70.2 ps
+
+The earliest clk sink is an output SRAM clock pin on its own buffer and the
+latest a dispatcher flop, so most of the skew is between the SRAM branch
+and the register leaves. The SDC sets no clock-path slew limit, so the
+clock-tree check measures none.
