@@ -40,7 +40,7 @@ It runs the reference model's unit tests, elaborates the RTL at `BEAMS` = 6, 7, 
 
 Other targets: `make bench` (the testbench alone), `make place`, `make final` (through GDS), `make own-checks`, `make signoff` (everything from a clean checkout, then the whole sign-off and the own checks; hours), `make model` (Murphi, outside CI).## State
 
-The design is not signed off. The RTL, the testbench, the reference model, the Murphi models, the constraints of both modes and the flow from synthesis to GDS are in place. The testbench passes on the RTL with 99.6% line and 99.5% branch coverage, and the mutant bars are met. The first routed layout has no router marker, passes DRC and LVS and meets setup at SS. The RTL is not frozen yet.
+The design is not signed off. The RTL, the testbench, the reference model, the Murphi models, the constraints of both modes and the flow from synthesis to GDS are in place. The testbench passes on the RTL with 99.3% line and 99.0% branch coverage, and catches 30 of 30 mutants and 18 of 20 in control logic (run `signoff_b8`). The first routed layout has no router marker, passes DRC and LVS and meets setup at SS. The RTL is not frozen yet.
 
 Open items, each with its figure in `signoff/pending`:
 
