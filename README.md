@@ -44,7 +44,7 @@ The design is not signed off. The RTL, the testbench, the reference model, the M
 
 Open items, each with its figure in `signoff/pending`:
 
-- Hold at FF misses by 3.3 ps on six scan inputs, and the ECO stage that should fix it diverges in its reroute.
+- Hold at FF misses by 3.3 ps on six scan inputs, and the ECO stage that should fix it diverges in its reroute. Until it is fixed, `make final` and so `make signoff` stop at that stage. Run `route_b8` took `6_final.odb` from the filled database and wrote the views outside make.
 - Port-register skew (60.3 ps against 53.3 ps on one register), clock-pin slew at TT and the slew on 25 scan-enable pins.
 - Power and IR drop cannot run. The specification's power estimate names fakeram_256x128, while each output bank is now two fakeram_256x64 halves (see `runs/place_r90.rst`), so the block has eight SRAM macros instead of six.
 - Our clock-tree check: 496 ps of insertion and 100 ps of skew on clk at SS against our targets of 350 ps and 60 ps.
