@@ -116,7 +116,8 @@ Serious
        later.
      - Bench run ``test=reset_reg``, which sweeps ``reg_rst_n`` over every
        cycle of a write and checks that the register holds the old or the
-       new value. The crossings check of the layout sign-off.
+       new value. The crossings check, which passes on the routed layout
+       (run ``signoff_b8``).
 
 Minor
 -----
@@ -138,7 +139,8 @@ Minor
      - Each reset crossed into the other domain without a synchronizer.
      - Synchronize each reset in the other domain for the handshake state
        (see also D2).
-     - The crossings check, and the reset sweep over a register access in
+     - The crossings check, which passes on the routed layout (run
+       ``signoff_b8``), and the reset sweep over a register access in
        ``test=reset_reg``.
    * - M3
      - The SDC lacked the 10% derate on the SRAMs, which have only a
@@ -149,8 +151,8 @@ Minor
      - Nothing held SLVT to 25% of the cells.
      - Synthesis with LVT only. SLVT is allowed only in repair after the
        clock tree and is barred at the cap.
-     - The Vt-mix script of the layout sign-off (not written yet, since no
-       SLVT is used before the clock tree).
+     - The Vt-mix check ``scripts/vt_mix.tcl`` in ``make signoff``: no SLVT
+       cell in the routed layout of run ``route_b8``.
    * - M5
      - The cell area was underestimated, giving a core of 270 x 68 um.
      - Size from the first synthesis and set ``BEAMS`` from the placed
