@@ -61,12 +61,12 @@ corner unless a run says otherwise. A dash means the stage was not reached.
    * - size_beams
      - ``27a43a8`` at ``BEAMS`` = 7 and 8
      - global route
-     - 0.0 and -4.4
-     - 0 and -8.1
-     - -7.3 and 0.0 (FF)
+     - -4.4 and 0.0
+     - -8.1 and 0
+     - 0.0 and -7.3 (FF)
      - 0
      - -
-     - 20,944 and 19,712
+     - 19,712 and 20,944
      - :doc:`size_beams`
    * - route_b8
      - ``27a43a8``, flow ``1f49e34``
