@@ -14,10 +14,13 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power for IR drop (estimates)
+# SRAM power for IR drop (estimates). The specification gives 1.5 mW for an
+# 8 kbit 128x64 and 3.0 mW for a 32 kbit 256x128, which scales as the square
+# root of the bits. Each output bank is two 16 kbit fakeram_256x64 halves, each
+# with its own decoder and control, so each half takes that scale's 2.1 mW.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 2.1
 
 # Main clock 937.5 MHz, register-port clock 250 MHz, scan shift 100 MHz
 [[timing.clock]]
@@ -107,3 +110,8 @@ min = 1.0
 [[goal]]
 figure = "bench_box_to_node_cycles"
 max = 5
+
+# Outline frozen with the RTL: 280.80 x 70.20 um, 4:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19713
