@@ -263,9 +263,9 @@ return present. Records leave in the order in which their beams finish,
 which is free between beams.
 
 While ``rec_ready`` is low, records of finished beams are stored until the
-output stage is full. From an idle block that takes 259 or 260 records (two
-in the output buffer, one or two in the read bank and 256 in the write
-bank). If the read bank was full when ``rec_ready`` fell, it takes 514. Further finished
+output stage is full. From an idle block that takes 260 or 261 records (three
+in the prefetch buffer, one or two in the read bank and 256 in the write
+bank). If the read bank was full when ``rec_ready`` fell, it takes 515. Further finished
 beams then wait in their slots, and no slot-free request is sent for them
 until records move again.
 

@@ -101,7 +101,7 @@ Unit               Side        Contents
 ``bhc_merge``      hit         beam table, list store, gate bounds, the
                                one-cycle insert-merge loop, completion
 ``bhc_classify``   hit         first, strongest and last of a finished beam
-``bhc_output``     hit         record assembly, ping-pong banks, skid buffer,
+``bhc_output``     hit         record assembly, ping-pong banks, prefetch buffer,
                                ``rec_*`` port
 ``bhc_regs``       both        register port, handshake crossing, registers,
                                counters

@@ -2,8 +2,11 @@
 // banks while the other bank is read out to the packer. The banks swap only
 // when the read bank has been read completely and the write bank holds a
 // record, and a full write bank with no swap possible holds the classifier.
-// Reads land in a two-entry buffer whose head drives the packer link, so
-// rec_ready may fall in any cycle.
+// Reads land in a three-entry prefetch buffer of flops that drives the packer
+// link, so rec_ready may fall in any cycle. A read is issued without regard to
+// the record that leaves in the same cycle, so rec_ready moves only the
+// buffer's own flops (its read pointer, count and valid) and reaches no SRAM
+// pin and no bank counter.
 module bhc_output (
   input  logic          clk,
   input  logic          rst_sync_n,
@@ -65,21 +68,20 @@ module bhc_output (
   logic       read_issue;
   logic       read_returning;
   logic       read_return_bank;
-  logic       head_valid;
-  logic       tail_valid;
+  logic [1:0] buffer_count;
   logic       pop;
 
   assign write_now = pending_valid && write_count != BANK_RECORDS;
   assign read_done = read_pointer == read_count;
   assign swap = read_done && write_count != 9'd0;
-  assign pop = head_valid && rec_ready;
 
   // A read is issued only when the buffer and the read in flight leave room
-  // for its data, counting the record that leaves in this cycle.
+  // for its data. The record that leaves in this cycle is not counted, so the
+  // third entry keeps one record a cycle flowing while rec_ready stays high.
   always_comb begin
     logic [1:0] occupancy;
-    occupancy = 2'(head_valid) + 2'(tail_valid) + 2'(read_returning);
-    read_issue = !read_done && (occupancy < 2'd2 || pop);
+    occupancy = buffer_count + 2'(read_returning);
+    read_issue = !read_done && occupancy != 2'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -133,52 +135,54 @@ module bhc_output (
     );
   end
 
-  // Skid buffer
+  // Prefetch buffer: three entries in a ring. An entry is written only by a
+  // returning read; rec_ready moves only the read pointer, the count and the
+  // valid flop, so the packer's input budget ends at those few flops.
   logic [127:0] returned_data;
-  logic [127:0] head_data;
-  logic [127:0] tail_data;
-  logic         head_load;
-  logic         tail_load;
-  logic         head_clock;
-  logic         tail_clock;
+  logic [127:0] entry_data_0;
+  logic [127:0] entry_data_1;
+  logic [127:0] entry_data_2;
+  logic [2:0]   entry_clock;
+  logic [2:0]   write_select;
+  logic [2:0]   read_select;
+  logic         valid_out;
 
   assign returned_data = read_data[read_return_bank];
-  assign head_load = read_returning ? (!head_valid || pop) : (pop && tail_valid);
-  assign tail_load = read_returning && head_valid && (tail_valid || !pop);
+  assign pop = valid_out && rec_ready;
 
-  bhc_clock_gate head_gate (
-    .clk        (clk),
-    .enable     (head_load | ~rst_sync_n),
-    .test_enable(scan_en),
-    .gated_clk  (head_clock)
-  );
-
-  bhc_clock_gate tail_gate (
-    .clk        (clk),
-    .enable     (tail_load | ~rst_sync_n),
-    .test_enable(scan_en),
-    .gated_clk  (tail_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_data <= (tail_valid && pop) ? tail_data : returned_data;
+  for (genvar e = 0; e < 3; e++) begin : entry
+    bhc_clock_gate gate (
+      .clk        (clk),
+      .enable     ((read_returning && write_select[e]) | ~rst_sync_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock[e])
+    );
   end
 
-  always_ff @(posedge tail_clock) begin
-    tail_data <= returned_data;
-  end
+  always_ff @(posedge entry_clock[0]) entry_data_0 <= returned_data;
+  always_ff @(posedge entry_clock[1]) entry_data_1 <= returned_data;
+  always_ff @(posedge entry_clock[2]) entry_data_2 <= returned_data;
 
+  // The select registers are one-hot and rotate by one entry a record.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
+      buffer_count <= 2'd0;
+      valid_out <= 1'b0;
     end else begin
-      head_valid <= (head_valid && !pop) || tail_valid || read_returning;
-      tail_valid <= (tail_valid && !pop) || (read_returning && head_valid && (tail_valid || !pop));
+      if (read_returning)
+        write_select <= {write_select[1:0], write_select[2]};
+      if (pop)
+        read_select <= {read_select[1:0], read_select[2]};
+      buffer_count <= buffer_count + 2'(read_returning) - 2'(pop);
+      valid_out <= read_returning || buffer_count > 2'(pop);
     end
   end
 
-  assign rec_valid = head_valid;
-  assign rec_data = head_data;
+  assign rec_valid = valid_out;
+  assign rec_data = ({128{read_select[0]}} & entry_data_0)
+                  | ({128{read_select[1]}} & entry_data_1)
+                  | ({128{read_select[2]}} & entry_data_2);
 
 endmodule
