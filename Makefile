@@ -6,7 +6,7 @@ THREADS ?= 8
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RESULTS := build/flow/results
 
-.PHONY: ci test model-test bench elaborate function early place check-floorplan model own-checks own-checks-planted final signoff clean
+.PHONY: ci test model-test bench elaborate function early place check-floorplan model model-planted own-checks own-checks-planted final signoff clean
 
 # CI: everything that runs on every landing
 ci: model-test elaborate function place check-floorplan early
@@ -74,6 +74,10 @@ signoff: final
 # Murphi models, outside CI
 model:
 	$(MAKE) -C murphi model
+
+# Murphi models on their planted faults, where each copy must fail
+model-planted:
+	$(MAKE) -C murphi planted
 
 clean:
 	rm -rf build/*

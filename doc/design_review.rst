@@ -162,3 +162,64 @@ Minor
      - One start result per sub-ray used a third of the box stream.
      - One beam-start result per beam.
      - ``test=workload``, whose beams take one start result each.
+
+Output-bank split
+-----------------
+
+Each 256x128 output bank was built as two ``fakeram_256x64`` halves, because
+the turned ``fakeram_256x128`` has no pin access on ASAP7 (run
+``place_r90``). The block therefore has eight SRAM macros where the plan has
+six. A review of that change found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - Serious
+     - Power and static IR drop had never run with eight macros, because
+       the estimate named a macro the layout does not have.
+     - The estimate names ``fakeram_256x64``, and both checks run on the
+       final layout.
+     - The power and ir checks of the whole sign-off (run ``power_b7`` on
+       the BEAMS 7 layout, and the release run).
+   * - B2
+     - Serious
+     - 1.5 mW for each half understated the split bank, since each half has
+       its own decoder, control and periphery.
+     - 2.1 mW for each half (4.2 mW a bank), from the square-root scaling of
+       the specification's 1.5 mW for an 8 kbit 128x64 and 3.0 mW for a
+       32 kbit 256x128.
+     - The power check (run ``power_b7``: 59.4 mW in total, 45.7 mW of it in
+       the SRAMs).
+   * - B3
+     - Moderate
+     - The top cell rows over the output halves (y from 68.6 to 69.7 um, x
+       from 91 to 190 um) have no M6 strap, because the macro grid blocks
+       the core's M5 straps over each half and its halo. Those rows are fed
+       only along the M1 and M2 rails, up to 41 um between feeds.
+     - None needed. The static drop in those rows is 0.9 mV on VDD and
+       2.1 mV on VSS, against 7.5 and 11.5 mV at the worst point of the
+       block, which lies at the south-east stack SRAMs.
+     - The ir check, with ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+       read over that area (run ``power_b7``).
+   * - B4
+     - Serious
+     - ``rec_ready`` was not registered, although every stream port should
+       be. It drove the pop of the head register and, through the read
+       issue, the chip enables of both halves of the read bank and the
+       bank's read pointer. At SS with the SRAM derate its worst path had
+       44.7 ps of setup slack (to the read pointer), under 10% of the
+       period, and the SRAM pins rest on a typical-only model.
+     - A three-entry prefetch buffer of flops. A read is issued without
+       regard to the record leaving in the same cycle, so ``rec_ready``
+       moves only the buffer's read select, count and valid flops. The
+       record rate is unchanged. This is the one RTL change after the
+       freeze.
+     - Run record ``rec_ready``, all bench runs on the RTL and the gate-level
+       runs of the release sign-off.

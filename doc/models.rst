@@ -98,12 +98,15 @@ outstanding or a beam start in a slot that was not freed. ``node_ready``
 takes any value in every cycle, and the dispatcher picks any waiting
 request.
 
-The output stage has two banks of two records and a two-entry skid buffer.
-The classifier offers a record in any cycle, and ``rec_ready`` takes any
-value in every cycle. The banks swap only when every record of the read bank
-has been read and the write bank holds a record, and the classifier stalls
-while the write bank is full and no swap is possible. A bank read is issued
-only while the skid buffer, counting the read in flight, has a free entry.
+The output stage has two banks of two records and the three-entry prefetch
+buffer of the RTL, a ring of entries with a write select, a read select, a
+count and a valid flop. The classifier offers a record in any cycle, and
+``rec_ready`` takes any value in every cycle. The banks swap only when every
+record of the read bank has been read and the write bank holds a record, and
+the classifier stalls while the write bank is full and no swap is possible.
+A bank read is issued while the count and the read in flight leave an entry
+free. The record that leaves in the same cycle is not counted, as in the
+RTL, where ``rec_ready`` therefore reaches no SRAM pin.
 
 The model checks that
 
@@ -115,9 +118,13 @@ The model checks that
   its write-back in cycle 3, and no bank word is spilled and filled in one
   cycle,
 * the protocol check in cycle 2 accepts exactly the legal results,
-* the records from the skid buffer back to the classifier always carry
-  consecutive numbers, so none is lost, duplicated or reordered, and the
-  skid buffer never overflows,
+* the records from the prefetch buffer back to the classifier always carry
+  consecutive numbers, so none is lost, duplicated or reordered,
+* the prefetch buffer never overflows: its count and the read in flight add
+  up to three at most, so the two-bit sum in the RTL never wraps, and a
+  returning read never lands on an entry that still holds a record,
+* the write select stays the count ahead of the read select, and the valid
+  flop is 1 exactly when the count is not 0,
 * both pipelines can always drain.
 
 We had to decide the following.
@@ -129,9 +136,11 @@ We had to decide the following.
   beam start that moves at the same edge as the slot-free request of its
   slot, is accepted, because the flag it needs is set at that edge and read
   one cycle later.
-* In a swap cycle the offered record is written into the bank that becomes
-  the write bank, at entry 0. That bank is not read in a swap cycle, so its
-  single port is free.
+* A record written in a swap cycle goes into the bank that is handed over,
+  as its last record, as in the RTL. When that bank is full the record waits
+  one cycle and goes to entry 0 of the new write bank. Each bank's single
+  port therefore serves one access per cycle, because the read bank is not
+  read in a swap cycle and the write bank is never read.
 
 The model leaves out the other six rays of each slot, stacks deeper than
 three entries, the record contents, and the hit side between a finished
@@ -143,26 +152,34 @@ Results
 =========================  ==========  ==========  =========================
 Model                      States      Run time    Result
 =========================  ==========  ==========  =========================
-``request_protocol``       665,765     33 s        no error
-``stack_output_pipeline``  205,500     98 s        no error
+``request_protocol``       665,765     31 s        no error
+``stack_output_pipeline``  209,660     95 s        no error
 =========================  ==========  ==========  =========================
 
 Run times are on two threads, most of them spent proving the drain
-property. Each model was also run with one rule broken on purpose, and each
-of these runs ends with the error named below.
+property. Each model is also run with one rule broken on purpose. The
+changes are patches in ``murphi/planted/``, and ``make model-planted``
+applies each one to a copy of its model, which passes only when the checker
+stops with the error named below. All six take 29 s together.
 
-===========================================  ====================================
-Change                                       Error found
-===========================================  ====================================
-slot-free request offered before the ports   box result held across the reset
-are ready                                    taken as new work
-protocol flags cleared in cycle 3            protocol check gave the wrong answer
-banks swapped when the write bank is full    read and write of one bank in the
-                                             same cycle
-read issued without counting the read in     skid buffer overrun
-flight
-fill read at depth - 2                       stack matches the reference stack
-===========================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Error found
+   * - slot-free request offered before the ports are ready
+     - box result held across the reset taken as new work
+   * - protocol flags cleared in cycle 3
+     - protocol check gave the wrong answer
+   * - fill read at depth - 2
+     - stack matches the reference stack
+   * - read issued without counting the read in flight
+     - prefetch buffer never overflows
+   * - read issued one entry too early, while the buffer and the read in
+       flight already take all three entries
+     - prefetch buffer never overflows, after 8 cycles with ``rec_ready`` low
+   * - banks swapped whenever the write bank is full
+     - no record lost, duplicated or reordered
 
 Cases for the testbench
 -----------------------

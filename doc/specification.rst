@@ -104,7 +104,7 @@ Units and pipeline
      - 2
    * - Output stage
      - ``bhc_output``
-     - record assembly, ping-pong SRAM banks, skid buffer, packer stream
+     - record assembly, ping-pong SRAM banks, prefetch buffer, packer stream
      - 3
    * - Register block
      - ``bhc_regs``
@@ -184,7 +184,12 @@ than the die and its pins cannot be reached when it is turned (see
 read out and the write bank holds at least one record (review row R1). When
 the write bank is full and no swap is possible, the classifier stalls and
 finished beams wait in their slots. The hit path never stalls. Reads pass a
-two-entry skid buffer so that ``rec_ready`` may fall at any time.
+three-entry prefetch buffer of flops, so that ``rec_ready`` may fall at any
+time. A read is issued while the buffer and the read in flight leave an
+entry free, without counting the record that leaves in the same cycle. With
+``rec_ready`` high one record still leaves every cycle, and ``rec_ready``
+moves only the buffer's read select, count and valid flops and reaches no
+SRAM pin (review row B4).
 
 At one record every 24 cycles a bank fills in 6,144 cycles (6.6 us), which
 is the longest time the packer may hold ``rec_ready`` low before the
@@ -301,3 +306,193 @@ document alone and checks every output against the model's results, read
 from case files in ``tests/cases/`` that ``tests/make_cases.py`` writes
 with the model. The protocol with the intersection units and the stack and
 output pipelines are model-checked in Murphi (:doc:`models`).
+
+Verification results
+--------------------
+
+Each test below names the testbench run that performs it (its entry of
+``plusargs`` in ``design.json``) or the script, and its last result with the
+run that gave it. Two runs stand behind the table.
+
+===============  =============================================================
+Run              What ran
+===============  =============================================================
+``function_rr``  ``signoff run --only lock,design,bench,coverage,mutants``,
+                 ``tb/run_bench.sh``, ``make model-test``, ``make model``,
+                 ``make model-planted`` and the RTL half of
+                 ``scripts/reset_x.sh``, on the RTL with the three-entry
+                 prefetch buffer
+``signoff_b7``   the whole sign-off and ``scripts/own_checks.sh`` on the
+                 layout of run ``route_b7`` (RTL ``dee7ad8``, which still has
+                 the two-entry skid buffer)
+===============  =============================================================
+
+The gate-level runs, the scan shift and the netlist half of the four-state
+reset check have not run on the prefetch buffer yet. Their results below are
+those of the skid buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 34 14
+
+   * - Test
+     - Bench run or script
+     - Result
+     - Run
+   * - Reference model
+     - ``make model-test``
+     - 54 unit tests pass
+     - ``function_rr``
+   * - Sustained workload and insertion rate
+     - ``+test=workload +seed=1``
+     - 300 beams in 7,583 cycles, then a same-beam burst of 240 hits in 240
+       cycles, one insertion per cycle
+     - ``function_rr``
+   * - Power from the workload's activity
+     - sign-off check ``power``
+     - not run, because the estimate named ``fakeram_256x128``
+     - ``signoff_b7``
+   * - Box result to next-node request
+     - ``+test=latency +seed=2``
+     - 4 cycles (limit 5)
+     - ``function_rr``
+   * - Hit lists: insert, merge and drop
+     - ``+test=lists +seed=3``
+     - pass
+     - ``function_rr``
+   * - Stacks: spill, fill and overflow
+     - ``+test=stack +seed=4``, ``+test=stack +seed=12``
+     - pass
+     - ``function_rr``
+   * - Back-pressure and a full output stage
+     - ``+test=backpressure +seed=5``
+     - pass, 260 records held from idle and 515 with both banks full
+     - ``function_rr``
+   * - Configuration changes in traffic
+     - ``+test=config +seed=6``
+     - pass
+     - ``function_rr``
+   * - Protocol errors and the cases from the Murphi counterexamples
+     - ``+test=errors +seed=7``
+     - pass
+     - ``function_rr``
+   * - Round-robin order within a slot
+     - every run: no sub-ray of a beam sends a second request before all
+       eight roots of the beam have left
+     - pass
+     - ``function_rr``
+   * - ``rst_n`` alone, in mid-traffic
+     - ``+test=reset_clk +seed=8``, ``+test=reset_clk +seed=11``
+     - pass
+     - ``function_rr``
+   * - ``reg_rst_n`` alone, in mid-traffic
+     - ``+test=reset_reg +seed=9``, each pulse during a write of ``WINDOW``
+       or ``MODE``
+     - pass
+     - ``function_rr``
+   * - Both resets together
+     - ``+test=reset_both +seed=10``, and the first reset of every run
+     - pass
+     - ``function_rr``
+   * - Each reset at its minimum length of 16 ns
+     - the three reset runs: the first reset, two of the three resets in
+       traffic, about half of the ``reg_rst_n`` pulses and every third pulse of the
+       sweep below last exactly 16 ns
+     - pass
+     - ``function_rr``
+   * - Resets from a random start state
+     - ``+verilator+rand+reset+2`` in the runs with seeds 8, 9, 10 and 12,
+       all ones (``+verilator+rand+reset+1``) in seed 11
+     - pass
+     - ``function_rr``
+   * - Resets in each cycle of a transfer between the clocks
+     - the three reset runs start a reset in each of the ten ``reg_clk``
+       cycles of a register write and of a read; ``+test=errors +seed=7``
+       moves the release of ``rst_n`` over a ``reg_clk`` cycle with a beam
+       start held at the box port
+     - pass
+     - ``function_rr``
+   * - An access in the first cycle after each reset
+     - the three reset runs raise a register access in the first ``reg_clk``
+       cycle after the reset; after ``rst_n`` a stale box result and hit are
+       offered in the first ``clk`` cycle, and ``+test=reset_clk`` offers a
+       beam start before any slot-free request
+     - pass
+     - ``function_rr``
+   * - Murphi models
+     - ``make model``
+     - no error: ``request_protocol`` 665,765 states in 31 s,
+       ``stack_output_pipeline`` 209,660 states in 95 s
+     - ``function_rr``
+   * - Murphi models on planted faults
+     - ``make model-planted``
+     - each of the six patched copies fails with its named error
+     - ``function_rr``
+   * - Four-state reset simulation (Icarus)
+     - ``scripts/reset_x.sh``
+     - RTL: pass, 237 samples known, and final netlist: pass
+     - RTL ``function_rr``, netlist ``signoff_b7``
+   * - Scan shift through every chain
+     - ``scripts/scan_shift.sh``
+     - pass, 8 chains shifted at 10 ns on the final netlist
+     - ``signoff_b7``
+   * - Gate-level runs
+     - sign-off check ``gatesim``: all twelve runs on the synthesized and the
+       final netlist, from three random starts and all ones
+     - 24 of 24 pass
+     - ``signoff_b7``
+   * - Line and branch coverage
+     - sign-off check ``coverage``
+     - 99.3% of lines (569 of 573), 99.0% of branches (194 of 196)
+     - ``function_rr``
+   * - Mutants
+     - sign-off check ``mutants``
+     - 30 of 30 caught (one set aside), 19 of 20 in control logic (one more
+       proved equivalent), one survivor
+     - ``function_rr``
+   * - Vt mix, utilization and outline
+     - ``scripts/own_checks.sh``
+     - pass: no SLVT cells, 53.82% utilization, die 4.0000:1
+     - ``signoff_b7``
+   * - Clock tree of ``clk`` against our own targets
+     - ``scripts/own_checks.sh``
+     - fail: 400.2 ps of insertion and 115.2 ps of skew at SS against 350
+       and 60 ps, listed as pending
+     - ``signoff_b7``
+   * - Flat timing across a hierarchy
+     - none, because the block is one flat macro and the sign-off timing
+       check is already flat
+     - no such test
+     - none
+
+Mutants
+~~~~~~~
+
+Two control mutants survived run ``signoff_b7``. In run ``function_rr``
+they are mutants 93 and 107.
+
+Mutant 93 loads the round-robin mask of a slot in every cycle instead of
+only when the slot is served. A slot that waits while another slot is
+served then skips one of its sub-rays, and a sub-ray can be served twice
+while another one of its beam still waits. The testbench checks the
+round-robin order within a slot in every run, and the mutant fails eleven
+of the twelve runs (all but ``+test=latency +seed=2``).
+
+Mutant 107 loads the held ``cfg_write`` of the register port on every
+``reg_clk`` edge instead of only at the edge that takes a request. The held
+copy is read twice, by the ``clk`` side when it stages the access and by the
+port side at the edge that raises ``cfg_ack``, where it chooses between the
+read data and 0. Both reads fall between the edge that takes the request
+and the edge that raises ``cfg_ack``. The handshake requires ``cfg_write``
+to be held from before ``cfg_req`` rises until ``cfg_ack`` is 1, so a copy
+loaded on every edge holds the same value whenever it is read. A requester
+that keeps ``cfg_req`` at 1 after ``cfg_ack`` while ``rst_n`` resets the
+``clk`` domain gets a second access, made from fields that it no longer
+holds. That access has no defined type, address or data, so no result of
+it can tell the mutant from the design either. No sequence allowed at the
+ports tells mutant 107 from the design, and it stays a survivor.
+
+The sign-off command set aside mutant 5, the test pin of a clock gate stuck
+at 0, which shows only in scan mode. It proved mutant 109 equivalent. That
+mutant takes the reset out of the clock-gate enable of one sub-ray's request
+entry, and the entry is always written before its flag lets it be sent.

@@ -4,7 +4,7 @@ const
   SUBRAYS: 2;
   STACK_WORDS: 1;
   BANK_RECORDS: 2;
-  SKID_ENTRIES: 2;
+  PREFETCH_ENTRIES: 3;
   SEQUENCE: 8;
   ROOT: 1;
 
@@ -67,7 +67,8 @@ type
   Sequence: 0..SEQUENCE-1;
   Bank: 0..1;
   BankIndex: 0..BANK_RECORDS;
-  SkidCount: 0..SKID_ENTRIES;
+  Entry: 0..PREFETCH_ENTRIES-1;
+  EntryCount: 0..PREFETCH_ENTRIES;
 
 var
   part: Part;
@@ -104,8 +105,11 @@ var
   read_index: BankIndex;
   read_valid: boolean;
   read_data: Sequence;
-  skid: array[0..SKID_ENTRIES-1] of Sequence;
-  skid_count: SkidCount;
+  entry: array[Entry] of Sequence;
+  write_select: Entry;
+  read_select: Entry;
+  buffer_count: EntryCount;
+  valid_out: boolean;
 
   -- output stage: classifier and packer sequence numbers
   next_record: Sequence;
@@ -426,81 +430,78 @@ end;
 procedure clock_output(rec_ready: boolean; offer: boolean);
 var
   read_bank: Bank;
-  occupied: 0..SKID_ENTRIES + 1;
+  occupied: 0..PREFETCH_ENTRIES + 1;
   swap: boolean;
   issue: boolean;
-  written: boolean;
+  pop: boolean;
+  write_now: boolean;
+  returning: 0..1;
+  popped: 0..1;
 begin
   read_bank := 1 - write_bank;
 
-  -- Reads are issued only while the skid buffer, counting the read in flight,
-  -- has a free entry, because rec_ready can fall in any cycle.
-  occupied := skid_count;
+  -- A read is issued while the buffer and the read in flight leave an entry
+  -- free. The record that leaves in this cycle is not counted, so rec_ready
+  -- reaches no bank pin.
+  returning := 0;
   if read_valid then
-    occupied := occupied + 1;
+    returning := 1;
   end;
+  occupied := buffer_count + returning;
   swap := read_index = read_count & write_count > 0;
-  issue := read_index < read_count & occupied < SKID_ENTRIES;
+  issue := read_index < read_count & occupied < PREFETCH_ENTRIES;
+  pop := valid_out & rec_ready;
+  write_now := classify_valid & write_count < BANK_RECORDS;
 
-  -- packer side of the skid buffer
-  if skid_count > 0 & rec_ready then
-    assert skid[0] = packer_record "packer received a record out of order";
+  -- packer side of the prefetch buffer
+  popped := 0;
+  if pop then
+    assert entry[read_select] = packer_record "packer received a record out of order";
     packer_record := (packer_record + 1) % SEQUENCE;
-    for i: 0..SKID_ENTRIES-2 do
-      if i + 1 < skid_count then
-        skid[i] := skid[i + 1];
-      else
-        undefine skid[i];
-      end;
-    end;
-    undefine skid[SKID_ENTRIES-1];
-    skid_count := skid_count - 1;
+    undefine entry[read_select];
+    read_select := (read_select + 1) % PREFETCH_ENTRIES;
+    popped := 1;
   end;
 
-  -- read data lands in the skid buffer one cycle after its address
+  -- read data lands in the entry at the write select one cycle after its address
   if read_valid then
-    assert skid_count < SKID_ENTRIES "skid buffer overrun";
-    skid[skid_count] := read_data;
-    skid_count := skid_count + 1;
-    read_valid := false;
-    undefine read_data;
+    assert isundefined(entry[write_select]) "returned read overwrote a record";
+    entry[write_select] := read_data;
+    write_select := (write_select + 1) % PREFETCH_ENTRIES;
   end;
+  valid_out := read_valid | buffer_count > popped;
+  buffer_count := buffer_count + returning - popped;
 
-  -- bank reads and the swap
+  -- bank read
   if issue then
     read_valid := true;
     read_data := record_bank[read_bank][read_index];
     read_index := read_index + 1;
+  else
+    read_valid := false;
+    undefine read_data;
   end;
 
-  -- write side: a record offered in the swap cycle goes to the new write bank
-  written := false;
+  -- Write side. A record written in the swap cycle goes into the bank that
+  -- is handed over, as its last record.
+  if write_now then
+    record_bank[write_bank][write_count] := classify_record;
+  end;
   if swap then
-    if classify_valid then
-      assert !issue "read and write of one bank in the same cycle";
-      for i: 0..BANK_RECORDS-1 do
-        undefine record_bank[read_bank][i];
-      end;
-      record_bank[read_bank][0] := classify_record;
-      written := true;
-    else
-      undefine record_bank[read_bank];
-    end;
+    undefine record_bank[read_bank];
     read_count := write_count;
+    if write_now then
+      read_count := write_count + 1;
+    end;
     read_index := 0;
     write_count := 0;
-    if written then
-      write_count := 1;
-    end;
     write_bank := read_bank;
-  elsif classify_valid & write_count < BANK_RECORDS then
-    record_bank[write_bank][write_count] := classify_record;
+  elsif write_now then
     write_count := write_count + 1;
-    written := true;
   end;
 
-  -- the classifier holds its record while it stalls
-  if written then
+  -- the record register holds its record while the write bank is full
+  if write_now then
     classify_valid := false;
     undefine classify_record;
   end;
@@ -531,8 +532,11 @@ begin
   undefine read_count;
   undefine read_index;
   undefine read_data;
-  undefine skid;
-  undefine skid_count;
+  undefine entry;
+  undefine write_select;
+  undefine read_select;
+  undefine buffer_count;
+  undefine valid_out;
   undefine next_record;
   undefine packer_record;
   undefine classify_valid;
@@ -574,7 +578,7 @@ begin
   undefine classify_record;
   undefine record_bank;
   undefine read_data;
-  undefine skid;
+  undefine entry;
 
   part := OutputPart;
   classify_valid := false;
@@ -583,7 +587,10 @@ begin
   read_count := 0;
   read_index := 0;
   read_valid := false;
-  skid_count := 0;
+  write_select := 0;
+  read_select := 0;
+  buffer_count := 0;
+  valid_out := false;
   next_record := 0;
   packer_record := 0;
 end;
@@ -719,9 +726,9 @@ var
 begin
   expected := packer_record;
   read_bank := 1 - write_bank;
-  for i: 0..SKID_ENTRIES-1 do
-    if i < skid_count then
-      if skid[i] != expected then return false; end;
+  for i: Entry do
+    if i < buffer_count then
+      if entry[(read_select + i) % PREFETCH_ENTRIES] != expected then return false; end;
       expected := (expected + 1) % SEQUENCE;
     end;
   end;
@@ -751,10 +758,23 @@ end;
 invariant "no record lost, duplicated or reordered"
   part = OutputPart -> output_in_order();
 
+-- The read in flight is counted, so the RTL's two-bit sum of count and
+-- return never wraps.
+invariant "prefetch buffer never overflows"
+  part = OutputPart ->
+    buffer_count + (read_valid ? 1 : 0) <= PREFETCH_ENTRIES;
+
+-- The ring needs no separate empty flag: the write select runs the count
+-- ahead of the read select, and the valid flop follows the count.
+invariant "prefetch buffer pointers and valid agree with its count"
+  part = OutputPart ->
+    (write_select = (read_select + buffer_count) % PREFETCH_ENTRIES
+     & valid_out = (buffer_count > 0));
+
 liveness "pipelines drain"
   (part = StackPart
    & !box_port.valid & !decoded.valid & !node_out.valid
    & forall s: Subray do unit_slot[s] = Freed & announced[s] end)
   | (part = OutputPart
      & !classify_valid & write_count = 0 & read_index = read_count
-     & !read_valid & skid_count = 0);
+     & !read_valid & buffer_count = 0);

@@ -213,6 +213,7 @@ module bhc_tb;
   int slot_hits_issued [SLOTS];
   int slot_rays_done [SLOTS];
   bit slot_root_sent [SLOTS];
+  int slot_roots_moved [SLOTS];
   logic [15:0] slot_finished_tag [SLOTS];
   int ray_position [SLOTS][RAYS];
   bit ray_outstanding [SLOTS][RAYS];
@@ -459,6 +460,7 @@ module bhc_tb;
       slot_hits_issued[slot] = 0;
       slot_rays_done[slot] = 0;
       slot_root_sent[slot] = 0;
+      slot_roots_moved[slot] = 0;
       for (int ray = 0; ray < RAYS; ray++) begin
         ray_position[slot][ray] = 0;
         ray_outstanding[slot][ray] = 0;
@@ -607,6 +609,14 @@ module bhc_tb;
     ray_outstanding[slot][ray] = 1;
     slot_root_sent[slot] = 1;
 
+    // The dispatcher serves the sub-rays of a slot in round-robin order, and the eight roots of a beam wait
+    // together, so none of its sub-rays is served twice before every root has left.
+    if (position == 0)
+      slot_roots_moved[slot] += 1;
+    else if (slot_roots_moved[slot] != RAYS)
+      fail($sformatf("slot %0d ray %0d sent its request %0d while %0d roots of its beam still waited", slot, ray,
+                     position, RAYS - slot_roots_moved[slot]));
+
     // Its result was driven on this same edge
     if (early_request_pending) begin
       early_request_pending = 0;
@@ -645,6 +655,7 @@ module bhc_tb;
       slot_hits_issued[slot] = 0;
       slot_rays_done[slot] = 0;
       slot_root_sent[slot] = 0;
+      slot_roots_moved[slot] = 0;
       for (int index = 0; index < RAYS; index++) begin
         ray_position[slot][index] = 0;
         ray_outstanding[slot][index] = 0;
