@@ -24,6 +24,89 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate of many flops had three buffer levels below it and 95 to 140 ps of latency,
+# against 60 ps below a gate of 32 flops, and the tree builder balanced the two only by
+# delay buffers on every other branch. Each gate is therefore split by location into
+# copies of at most CLOCK_GATE_FLOPS flops, and every gate stands at the middle of its flops.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_location {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lappend points [concat [pin_center $pin] [list $pin]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 $half-1] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set gate_limit $::env(CLOCK_GATE_FLOPS)
+set gate_copies 0
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set index 0
+  foreach group [split_by_location $pins $gate_limit] {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach term {CLK ENA SE} {
+        [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr gate_copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_center $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    incr gates_moved
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $gate_copies clock gate copies, $gates_moved gates at the middle of their flops"
+
 # The clock gates form a tree of their own. With the builder's own clustering, its leaves
 # spanned up to 130 um of the die and the gates' clock pins saw 100 ps of slew, so they are
 # clustered by six within 30 um.
@@ -165,6 +248,149 @@ dict for {inst pins} $sram_clocks {
   incr index
 }
 
+# Scan chains reordered by clock leaf. Stitched by location before the tree, most neighbours in a
+# chain hung on different leaves and needed a hold buffer each (6,651 of 7,172 hold buffers). Each
+# chain keeps its flops and visits them leaf by leaf, nearest leaf first, so that only the steps
+# between leaves see the skew of the tree.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list [$iterm getInst] {}]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    if {$found ne ""} {
+      lassign $found flop buffers
+      return [list $flop [concat [list $inst] $buffers]]
+    }
+  }
+  return ""
+}
+
+# The flops of a chain in order, its last net and the buffers that repair put inside it
+proc chain_flops {index} {
+  set net [[[[ord::get_db_block] findInst scan_in_buffer_$index] findITerm Y] getNet]
+  set flops {}
+  set buffers {}
+  while {1} {
+    set found [scan_successor $net 4]
+    if {$found eq ""} {
+      return [list $flops $net $buffers]
+    }
+    lassign $found next inside
+    lappend flops $next
+    lappend buffers {*}$inside
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest {point items} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    set d [distance $point [lindex $item 0]]
+    if {$best_distance < 0 || $d < $best_distance} {
+      set best $index
+      set best_distance $d
+    }
+    incr index
+  }
+  return $best
+}
+
+set hops_before 0
+set hops_after 0
+set chained 0
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  lassign [chain_flops $index] flops last_net inside_buffers
+  incr chained [llength $flops]
+  set leaves {}
+  set previous ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops_before
+    }
+    set previous $leaf
+    dict lappend leaves $leaf [list [pin_center [$inst findITerm CLK]] $inst]
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0 0]
+      incr sum_y [lindex $member 0 1]
+    }
+    lappend groups [list [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] $members]
+  }
+
+  set buffer [[ord::get_db_block] findInst scan_in_buffer_$index]
+  set point [$buffer getLocation]
+  set order {}
+  while {[llength $groups]} {
+    set pick [nearest $point $groups]
+    set members [lindex $groups $pick 1]
+    set groups [lreplace $groups $pick $pick]
+    while {[llength $members]} {
+      set next [nearest $point $members]
+      lassign [lindex $members $next] point inst
+      lappend order $inst
+      set members [lreplace $members $next $next]
+    }
+    incr hops_after
+  }
+
+  # The scan output's first buffer, or the port, moves from the old last flop to the new one.
+  set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  set sink $port
+  set net [$port getNet]
+  while {$net ne $last_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: no buffer path from scan_out\[$index\] back to its chain"
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+  set net [[$buffer findITerm Y] getNet]
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $sink disconnect
+  $sink connect $net
+  set outputs [lmap inst $inside_buffers {[$inst findITerm Y] getNet}]
+  foreach inst $inside_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach output $outputs {
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+if {$chained != $scan_flops} {
+  error "cts: $chained flops found in the chains, against $scan_flops scan flops"
+}
+puts "cts: scan steps between clock leaves, $hops_before before and $hops_after after reordering"
+
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -199,12 +425,14 @@ foreach {clock patterns} {clk {box_* hit_* node_* rec_*} reg_clk {cfg_*}} {
   dict for {corner mean} $means {
     set worst 0.0
     set count 0
+    # Flops clock on CLK, the SRAMs on clk
     foreach register [lsort -unique $registers] {
-      if {![dict exists $arrivals $register/CLK $corner]} {
-        continue
+      foreach pin {CLK clk} {
+        if {[dict exists $arrivals $register/$pin $corner]} {
+          incr count
+          set worst [expr {max($worst, abs([dict get $arrivals $register/$pin $corner] - $mean))}]
+        }
       }
-      incr count
-      set worst [expr {max($worst, abs([dict get $arrivals $register/CLK $corner] - $mean))}]
     }
     puts $report [format "%s %s: mean %.1f ps, %d port registers, furthest %.1f ps from the mean" \
       $clock $corner [expr {$mean * 1e12}] $count [expr {$worst * 1e12}]]
