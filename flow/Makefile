@@ -209,24 +209,45 @@ power_sources: $(RESULTS)/6_final.odb
 	$(OPENROAD) $(SCRIPTS)/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || { tail -30 $(LOGS)/power_sources.log; exit 1; }
 	@grep "^power_sources" $(LOGS)/power_sources.log
 
-# Hand-off views for the chip: GDS, LEF abstract, Liberty at both corners, netlist, SPEF, SDC
+# Hand-off views for the chip: GDS, LEF abstract, netlists, SPEF, SDC and Liberty at both corners
 VIEWS = $(BUILD)/views
+READ_VIEWS = $(BUILD)/read_views
+export VIEWS READ_VIEWS
 
-$(RESULTS)/bhc.lef: $(RESULTS)/6_final.odb $(SCRIPTS)/abstract.tcl
-	$(call run_stage,abstract,6_4_abstract)
+$(STAMPS)/views: $(RESULTS)/6_final.odb $(SCRIPTS)/write_views.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
 
-$(RESULTS)/bhc_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SCRIPTS)/timing_model.tcl $(FUNC_SDC)
+$(VIEWS)/bhc.lef $(VIEWS)/bhc.v $(VIEWS)/bhc_physical.v &: $(STAMPS)/views
+	$(call run_stage,write_views,6_4_views)
+
+$(STAMPS)/timing_model: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SCRIPTS)/timing_model.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+# One corner a session
+$(VIEWS)/bhc_%.lib: $(STAMPS)/timing_model
+	@mkdir -p $(VIEWS) $(LOGS)
 	MODEL_CORNER=$* $(OPENROAD) $(SCRIPTS)/timing_model.tcl > $(LOGS)/6_5_timing_model_$*.log 2>&1 \
 		|| { tail -30 $(LOGS)/6_5_timing_model_$*.log; exit 1; }
 
-views: $(RESULTS)/6_final.gds $(RESULTS)/bhc.lef $(RESULTS)/bhc_slow.lib $(RESULTS)/bhc_fast.lib
-	@mkdir -p $(VIEWS)
+# The kit's extraction rules hold one RC corner, so one SPEF serves both.
+views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/bhc.lef $(VIEWS)/bhc_slow.lib $(VIEWS)/bhc_fast.lib
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bhc.gds
-	cp $(RESULTS)/bhc.lef $(RESULTS)/bhc_slow.lib $(RESULTS)/bhc_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/bhc.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bhc.spef
 	cp $(PROJECT_DIR)/constraints/bhc_func.sdc $(PROJECT_DIR)/constraints/bhc_shift.sdc $(VIEWS)/
 	@ls $(VIEWS)
+
+# The views read back in a one-instance top and timed against the block's own netlist and SPEF.
+# It reads the views as they are, so run it after views.
+.PHONY: read_views
+read_views:
+	@mkdir -p $(READ_VIEWS) $(LOGS)
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/time_views.tcl > $(LOGS)/time_views_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/time_views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/read_views.tcl > $(LOGS)/read_views_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/read_views_$$corner.log; exit 1; }; \
+	  grep "^read_views: " $(LOGS)/read_views_$$corner.log | grep -v "^read_views: pins "; \
+	done
 
 final: $(RESULTS)/6_final.gds views power_sources
 

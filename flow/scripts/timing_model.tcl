@@ -1,6 +1,7 @@
 # Liberty timing model of the final block at one corner
 set corner $::env(MODEL_CORNER)
 set code [dict get {slow SS fast FF} $corner]
+set views $::env(VIEWS)
 
 # One corner a session. With both loaded, the fast model took the slow clock-to-output delays.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -20,14 +21,39 @@ read_db $::env(RESULTS)/6_final.odb
 set file [open $::env(FUNC_SDC)]
 set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $file] ""]
 close $file
-set model_sdc $::env(RESULTS)/bhc_model.sdc
-set file [open $model_sdc w]
+set file [file tempfile model_sdc bhc_model.sdc]
 puts -nonewline $file $constraints
 close $file
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
+file delete $model_sdc
 read_spef $::env(RESULTS)/6_final.spef
-set_case_analysis 0 [get_ports scan_en]
-write_timing_model -library_name bhc_$corner -cell_name bhc $::env(RESULTS)/bhc_$corner.lib
+
+# The tool drops the derates, port delays and loads of the SDC while it writes the model.
+# Nothing may be timed ahead of it, because the parasitics then keep the output loads and
+# every clock-to-output arc comes out 12 ps long.
+set lib $views/bhc_$corner.lib
+write_timing_model -library_name bhc_$corner -cell_name bhc $lib
+puts [format "timing_model: mean register arrival %.1f ps on clk, %.1f ps on reg_clk" \
+  [mean_clock_arrival clk] [mean_clock_arrival reg_clk]]
+
+# Footprint as the area, and the supply pins as such
+set block [ord::get_db_block]
+set area [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] * [ord::dbu_to_microns [[$block getDieArea] dy]]}]
+set file [open $lib]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+regsub {\n    area : [0-9.]+ ?\n} $text [format "\n    area : %.3f;\n" $area] text
+foreach {name type} {VDD primary_power VSS primary_ground} {
+  set group "    pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }\n"
+  if {![regsub "    pin\\(\"$name\"\\) \{\[^\}\]*\}\n" $text $group text]} {
+    error "timing_model: no pin $name in $lib"
+  }
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
 puts "timing_model: bhc_$corner.lib written"
