@@ -116,6 +116,28 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -macro_clustering_size 6 -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
+# The tree builder matched the separate tree of the free flops to the gates' tree with a chain
+# of delay buffers at its root, about 90 ps, which set the insertion delay of the whole clock.
+# The chain is taken out, and the latency is balanced below instead (further down).
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr bypassed
+}
+puts "cts: $bypassed delay buffers of the tree builder taken out"
+
 # The tree builder leaves many leaf buffers of the gated trees, and of the tree of the clock
 # gates, 30 to 60 um from their sinks, which gave clock pins 80 to 100 ps of slew. Each leaf
 # buffer, with the dummy loads on its net, is moved to the middle of its sinks, so that the
@@ -168,6 +190,71 @@ foreach net [$block getNets] {
   incr moved
 }
 puts "cts: $moved leaf buffers moved to their sinks"
+
+# Tree buffers that drive many buffers of the level below over a wide area are split, each copy
+# taking the buffers on its side, so that no level drives more than six buffers.
+set split_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set all_buffers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set all_buffers 0
+      break
+    }
+    lappend loads $iterm
+  }
+  if {!$all_buffers || [llength $loads] <= 6} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] driver_x driver_y
+  set index 0
+  foreach group [split_by_location $loads 6] {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_center $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+    if {$index == 0} {
+      set copy $driver
+    } else {
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy$index"]
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $copy_net
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  incr split_drivers
+}
+global_connect
+puts "cts: $split_drivers tree buffers split"
 
 # The leaf nets of the tree below a clock net: those that drive flops
 proc leaf_nets {net} {
@@ -399,6 +486,85 @@ check_supplies
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Latency balancing. The tree builder balances the latency below the gates and down the tree of
+# the free flops only coarsely. Each clock gate, and each leaf buffer of free flops, whose flops
+# arrive more than 16 ps before the 98th percentile of clk at SS (taken once, before the first
+# round) gets one more buffer at its clock input, for up to six rounds. The SRAMs are held 25 ps
+# ahead of the flops, for the 50 ps of hold on their inputs.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The clock gate above a flop within three buffer levels, or else its leaf buffer
+proc clock_group {iterm} {
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  set inst $leaf
+  for {set level 0} {$level < 4} {incr level} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return $leaf
+}
+
+set delayed 0
+for {set round 0} {$round < 6} {incr round} {
+  set groups {}
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups [[[$iterm getNet] getFirstOutput] getInst] [expr {$arrival + 25.0}]
+      continue
+    }
+    lappend arrivals $arrival
+    set group [clock_group $iterm]
+    dict lappend groups $group $arrival
+  }
+  if {$round == 0} {
+    set sorted [lsort -real $arrivals]
+    set target [lindex $sorted [expr {int(0.98 * [llength $sorted])}]]
+  }
+  set count 0
+  dict for {group values} $groups {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $values]}]
+    if {$target - $mean <= 16.0} {
+      continue
+    }
+    set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delayed"]
+    set net [odb::dbNet_create $block "clock_delay_net_$delayed"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    lassign [$group getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delayed
+    incr count
+  }
+  puts [format "cts: delay round %d, target %.1f ps, %d clock inputs delayed" $round $target $count]
+  if {!$count} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 write_stage 4_1_cts
 report_stage 4_1_cts
