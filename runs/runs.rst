@@ -138,3 +138,43 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 19,712
      - :doc:`signoff_b7`
+   * - power_b7
+     - ``63385d6``
+     - power and IR drop on the ``route_b7`` layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,712
+     - :doc:`power_b7`
+   * - rec_ready
+     - ``63385d6``, then ``8a2dd0b``
+     - packer ready path read at SS, RTL fix
+     - +44.7 (``rec_ready``)
+     - -
+     - -
+     - -
+     - -
+     - 19,712
+     - :doc:`rec_ready`
+   * - views_readback
+     - ``63385d6`` layout, views of ``cd74c1a``
+     - views written and read back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,712
+     - :doc:`views_readback`
+   * - cts_balance
+     - ``8a2dd0b`` RTL, trees up to ``4466903``
+     - timing repair
+     - 0.0
+     - 0
+     - 0.0 (FF)
+     - -
+     - -
+     - 19,712
+     - :doc:`clock_tree_balance`
