@@ -180,8 +180,10 @@ Records are written into one 256x128 single-port bank while the other is
 read towards the packer. Each bank is two fakeram_256x64 macros side by
 side, one for each half of the record, because a fakeram_256x128 is taller
 than the die and its pins cannot be reached when it is turned (see
-``runs/place_r90.rst``). The banks swap only when the read bank has been
-read out and the write bank holds at least one record (review row R1). When
+``runs/place_r90.rst``). The block therefore has eight SRAM macros, four
+stack banks and four output halves, where the plan had six. The banks swap
+only when the read bank has been read out and the write bank holds at least
+one record (review row R1). When
 the write bank is full and no swap is possible, the classifier stalls and
 finished beams wait in their slots. The hit path never stalls. Reads pass a
 three-entry prefetch buffer of flops, so that ``rec_ready`` may fall at any
@@ -278,24 +280,46 @@ M9 stay empty for the chip's grid. The SRAMs' M4 supply pins are reached by
 M5 straps in macro grids.
 
 Both clocks enter on the west edge. The tree of ``clk`` uses BUFx4 to BUFx12
-buffers, with its wires estimated on M5 and routed on M4 to M7. The 135 clock
-gates form a tree of their own, clustered by six within 30 um, and every
-leaf buffer stands in the middle of the flops it drives. The SRAMs' clock
-pins are taken off the clock before the tree is built, and each SRAM then
-gets its own buffer beside its clock pin, driven from one level above the
-nearest leaf of the register tree. This clocks the SRAMs a little ahead of
-the flops, which gives their inputs the hold time they need. In run
-``route_b7`` the tree of ``clk`` had 285 to 400 ps of insertion at SS
-(mean 361 ps) and ``reg_clk`` 62 to 64 ps. The port budgets count from the
-mean arrival at the port registers, so the constraints are read again once
-the tree is built.
+buffers, with its wires estimated on M5 and routed on M4 to M7. Before the
+tree is built, every clock gate is split by location into copies of at most
+48 flops, each placed at the middle of its flops, so that every gated
+branch has the same two buffer levels below its gate. The tree builder's
+delay chains, which matched the separate tree of the free flops to the
+gates' tree, are taken out, and tree buffers that drive more than six
+buffers are split. Each gate or free leaf whose flops arrive more than 16 ps
+early then gets one more buffer at its clock input, round by round (see
+``runs/clock_tree_balance.rst``). The SRAMs' clock pins are taken off the
+clock before the tree is built, and each SRAM then gets its own buffer
+beside its clock pin, driven from one level above the nearest leaf of the
+register tree, and is held 25 ps ahead of the flops, which gives its inputs
+the hold time they need. After the tree every scan chain is reordered leaf
+by leaf, so that neighbours in a chain share a clock leaf and need no hold
+buffer. The port budgets count from the mean arrival at the port registers,
+so the constraints are read again once the tree is built.
+
+Power
+-----
+
+The power estimate of the SRAMs is 1.5 mW for each fakeregfile_128x64 and
+2.1 mW for each fakeram_256x64 half. The plan's figures are 1.5 mW for an
+8 kbit 128x64 and 3.0 mW for a 32 kbit 256x128, which grows as the square
+root of the bits. Each half of an output bank is a 16 kbit macro with its own
+decoder and control, so it takes that scale's 2.1 mW, and a bank 4.2 mW
+instead of the 3.0 mW of one 256x128. The power check runs the bench's
+sustained workload on the final netlist at the signed-off period, and the
+static IR drop is read with the grid fed at the assumed crossings of the
+chip's M8 straps with our M7 pins (20 um pitch). Both rails must stay within
+2% of the supply. The SRAM figures are estimates, so the power and drop
+are estimates too.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``dee7ad8`` (``BEAMS`` = 7). After the freeze an
 RTL change needs a reason from a report, a review or a failing test, which
-its commit message and its run record give.
+its commit message and its run record give. One change followed: the
+three-entry prefetch buffer of the output stage (commit ``8a2dd0b``), with
+review row B4 and ``runs/rec_ready.rst`` as its reason.
 
 Verification
 ------------
