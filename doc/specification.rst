@@ -291,7 +291,7 @@ early then gets one more buffer at its clock input, round by round (see
 ``runs/clock_tree_balance.rst``). The SRAMs' clock pins are taken off the
 clock before the tree is built, and each SRAM then gets its own buffer
 beside its clock pin, driven from one level above the nearest leaf of the
-register tree, and is held 25 ps ahead of the flops, which gives its inputs
+register tree, and is held 10 ps ahead of the flops, which gives its inputs
 the hold time they need. After the tree every scan chain is reordered leaf
 by leaf, so that neighbours in a chain share a clock leaf and need no hold
 buffer. The port budgets count from the mean arrival at the port registers,

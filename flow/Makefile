@@ -33,7 +33,7 @@ export FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.li
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz
 export MACRO_LIBS = $(ADDITIONAL_LIBS)
 export PLATFORM_DIR RESULTS REPORTS PROJECT_DIR
-export CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL OUTPUT_CHANNEL
+export CORE_UTILIZATION CORE_ASPECT DIE_ROWS MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL OUTPUT_CHANNEL
 export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CLOCK_GATE_FLOPS BEAMS
 export FUNC_SDC = $(PROJECT_DIR)/constraints/bhc_func.sdc
 
@@ -78,7 +78,7 @@ synth: $(RESULTS)/1_synth.v
 
 # Floorplan, macros, pins and taps
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v $(SCRIPTS)/setup.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_EDGE_ROWS) $(STACK_CHANNEL) $(OUTPUT_CHANNEL))
+	$(call stamp,$(filter-out FORCE,$^) $(RESULTS)/1_synth_synchronizers.txt,$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_ROWS) $(MACRO_HALO) $(MACRO_EDGE_ROWS) $(STACK_CHANNEL) $(OUTPUT_CHANNEL))
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan,2_1_floorplan)

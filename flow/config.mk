@@ -37,6 +37,9 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 CORE_UTILIZATION = 54
+# The outline was frozen with the RTL: 256 rows, a die of 280.80 x 70.20 um. The row count
+# then no longer follows the synthesized area.
+DIE_ROWS = 256
 CORE_ASPECT = 4
 MACRO_HALO = 2.0
 MACRO_EDGE_ROWS = 4

@@ -51,6 +51,7 @@ proc split_by_location {pins limit} {
 }
 
 set gate_limit $::env(CLOCK_GATE_FLOPS)
+set test_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set gate_copies 0
 set gates_moved 0
 foreach inst [$block getInsts] {
@@ -71,6 +72,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set index 0
+  set family {}
   foreach group [split_by_location $pins $gate_limit] {
     if {$index == 0} {
       set gate $inst
@@ -99,8 +101,32 @@ foreach inst [$block getInsts] {
     $gate setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
       [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
     $gate setPlacementStatus PLACED
+    lappend family $gate
     incr gates_moved
     incr index
+  }
+
+  # The copies would add up to 17 loads each to the scan enable's buffered nets, which timing
+  # repair left at 0.69 ns of slew. A gate and its copies share a buffer of their own.
+  if {[llength $family] > 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach gate $family {
+      lassign [$gate getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $test_buffer_master "[$inst getName]_test_enable"]
+    set net [odb::dbNet_create $block "[$inst getName]_test_enable"]
+    [$buffer findITerm A] connect [[$inst findITerm SE] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach gate $family {
+      set pin [$gate findITerm SE]
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $family]}] [expr {$sum_y / [llength $family]}]
+    $buffer setPlacementStatus PLACED
   }
 }
 global_connect
@@ -490,8 +516,9 @@ estimate_parasitics -placement
 # Latency balancing. The tree builder balances the latency below the gates and down the tree of
 # the free flops only coarsely. Each clock gate, and each leaf buffer of free flops, whose flops
 # arrive more than 16 ps before the 98th percentile of clk at SS (taken once, before the first
-# round) gets one more buffer at its clock input, for up to six rounds. The SRAMs are held 25 ps
-# ahead of the flops, for the 50 ps of hold on their inputs.
+# round) gets one more buffer at its clock input, for up to six rounds. The SRAMs are held 10 ps
+# ahead of the flops, for the 50 ps of hold on their inputs. At 25 ps here they came out 40 ps
+# ahead once extracted, which alone took the skew over 60 ps.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 # The clock gate above a flop within three buffer levels, or else its leaf buffer
 proc clock_group {iterm} {
@@ -521,7 +548,7 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend groups [[[$iterm getNet] getFirstOutput] getInst] [expr {$arrival + 25.0}]
+      dict lappend groups [[[$iterm getNet] getFirstOutput] getInst] [expr {$arrival + 10.0}]
       continue
     }
     lappend arrivals $arrival

@@ -43,6 +43,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set c [expr {4.0 * $margin * $margin - $core_area}]
   set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
   set rows [expr {round(($height - 2 * $margin) / $row_height)}]
+  if {[info exists ::env(DIE_ROWS)] && $::env(DIE_ROWS) ne ""} {
+    set rows $::env(DIE_ROWS)
+  }
   set core_width [expr {$aspect * ($rows * $row_height + 2 * $margin) - 2 * $margin}]
   set taps [expr {$rows * (ceil($core_width / 25.0) + 2)}]
   set total [expr {$cell_area + $macro_area + $taps * $tap_area}]
