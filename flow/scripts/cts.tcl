@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
       incr sum_x $x
       incr sum_y $y
     }
-    set buffer [odb::dbInst_create $block $test_buffer_master "[$inst getName]_test_enable"]
+    set buffer [odb::dbInst_create $block $test_buffer_master "[$inst getName]_test_buffer"]
     set net [odb::dbNet_create $block "[$inst getName]_test_enable"]
     [$buffer findITerm A] connect [[$inst findITerm SE] getNet]
     [$buffer findITerm Y] connect $net
