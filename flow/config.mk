@@ -53,12 +53,13 @@ PDN_STRAP_PITCH = 10.8
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 8
 
-# Clock tree and timing repair, margins in ps. The scan enable's nets grew 5% over the
-# 320 ps slew limit from the placement estimate to extraction, so slew is repaired to 80%
-# of the limit.
+# Clock tree and timing repair, margins in ps. Timing repair sees the scan enable's nets only
+# with placement parasitics. One of them, 98 scan inputs on a BUFx24, came out at 336 ps of slew
+# at FF once extracted, 31% over its estimate, against the 320 ps limit, so slew is repaired
+# to 60% of the limit.
 SETUP_MARGIN = 5
 HOLD_MARGIN = 15
-SLEW_MARGIN = 20
+SLEW_MARGIN = 40
 
 # Largest number of flops behind one clock gate. Larger gates are split by location.
 CLOCK_GATE_FLOPS = 48
