@@ -178,3 +178,23 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 19,712
      - :doc:`clock_tree_balance`
+   * - signoff_a
+     - ``4466903``
+     - whole sign-off, own checks
+     - +23.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 19,864
+     - :doc:`signoff_a`
+   * - signoff_b
+     - ``d23dca3``
+     - whole sign-off, own checks
+     - +47.1
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 19,712
+     - :doc:`signoff_b`
