@@ -187,7 +187,8 @@ six. A review of that change found the cases below.
      - The estimate names ``fakeram_256x64``, and both checks run on the
        final layout.
      - The power and ir checks of the whole sign-off (run ``power_b7`` on
-       the BEAMS 7 layout, and the release run).
+       the ``route_b7`` layout, and run ``signoff_a`` on the prefetch-buffer
+       RTL: 60.5 mW, 1.76% on the worst rail).
    * - B2
      - Serious
      - 1.5 mW for each half understated the split bank, since each half has
@@ -221,5 +222,5 @@ six. A review of that change found the cases below.
        moves only the buffer's read select, count and valid flops. The
        record rate is unchanged. This is the one RTL change after the
        freeze.
-     - Run record ``rec_ready``, all bench runs on the RTL and the gate-level
-       runs of the release sign-off.
+     - Run record ``rec_ready``, all bench runs on the RTL, and the
+       gate-level runs (24 of 24) and equivalence of run ``signoff_a``.

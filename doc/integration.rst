@@ -7,9 +7,13 @@ hierarchy of hardened blocks, so there is no flat timing across levels to
 check inside it.
 
 The figures below come from the layout of run ``route_b7`` (RTL ``dee7ad8``,
-``BEAMS`` = 7) and from the runs named with them. The release build registers
-``rec_ready`` (review row B4), so it will give new figures for the packer
-link.
+``BEAMS`` = 7) and from the runs named with them, unless a figure names a
+later run. The RTL since then has a prefetch buffer behind ``rec_ready``
+(review row B4), which in run ``signoff_b`` left ``rec_ready`` 249.1 ps of
+setup slack at SS and ``rec_data`` 286.1 ps, and in run ``signoff_a`` took
+60.5 mW at the sustained workload, with 1.09% of static drop on ``VDD`` and
+1.76% on ``VSS``. The released views will replace the figures of
+``route_b7``.
 
 Outline and placement
 ---------------------
@@ -330,7 +334,7 @@ Estimates
 These figures rest on estimates and will move with real SRAM views.
 
 * Every path through an SRAM, since the SRAMs have typical Liberty views
-  only and take a 10% derate in place of corners. Among the ports, the paths
-  of ``rec_ready`` end at SRAM pins in run ``route_b7``.
+  only and take a 10% derate in place of corners. Since the prefetch
+  buffer, no port path ends at an SRAM pin (run ``signoff_b``).
 * The power of the SRAMs and, through it, the IR drop.
 * The SRAM layout, which the GDS does not contain.

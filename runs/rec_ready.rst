@@ -51,5 +51,16 @@ the buffer never overflows and that records leave in order, none lost or
 doubled, and its planted variant with a read issued one entry too early
 fails after 8 cycles with ``rec_ready`` low.
 
-The slack of the new ``rec_ready`` paths on the routed layout is in the
-record of the release build (run ``signoff_rel``).
+On the routed layout of run ``signoff_b`` (same reading, the sign-off's SS
+parasitics of that run), ``rec_ready`` reaches only the buffer's flops, and
+no path from it ends at an SRAM pin::
+
+    Endpoint                                                  Slack
+    output_stage.buffer_count[1]$_SDFF_PN0_/D (SDFHx1)        249.12
+    output_stage.rec_valid$_SDFF_PN0_/D (SDFHx1)              279.19
+    output_stage.buffer_count[0]$_SDFF_PN0_/D (SDFHx1)        284.01
+    output_stage.read_select[2]$_SDFFE_PN0P_/D (SDFHx1)       288.57
+
+The worst slack rose from 44.7 to 249.1 ps, 23% of the period. The
+``rec_data`` outputs, now an AND-OR of the entries, keep 286.1 ps against
+their 420 ps budget outside.
