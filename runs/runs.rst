@@ -198,3 +198,13 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 19,712
      - :doc:`signoff_b`
+   * - function_rr
+     - ``8a2dd0b`` and the bench check of ``5442ba2``
+     - bench, coverage and mutants on the prefetch-buffer RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - verification table in ``doc/specification.rst``

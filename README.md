@@ -38,6 +38,8 @@ The design is not signed off, and release 1.0 has not been made. Run `signoff_b`
 - One scan-enable net of 98 scan inputs came out at 336 ps of slew at FF against 320 ps. Slew is now repaired to 60% of the limit (commit `3f31ae5`).
 - `runs/signoff.csv` still holds the figures of run `signoff_b7`, so the record check fails until it is written again with `signoff run --record` on the next whole build.
 
+`signoff/pending` lists each miss of run `signoff_b` with its figure and the commit that fixes it.
+
 Everything else passed in run `signoff_b`: timing in both modes at SS, TT and FF, clock-pin slew, port-register skew, LVS, DRC, routing, the bench on the RTL (16 of 16), coverage, mutants, our Vt mix, utilization and outline checks. In run `signoff_a`, which read its netlist, the gate-level runs (24 of 24), equivalence, crossings, power and IR drop passed too.
 
 Our own clock-tree check meets its skew target (54.3 ps against 60 ps) and misses its insertion target by 4.8 ps (354.8 ps against 350 ps). `signoff/pending` lists it with its cause: the trunk from the west clock pin to the middle of the die takes about 120 ps before the first branch. `runs/clock_tree_balance.rst` has the readings of the tree and what each change gained.
