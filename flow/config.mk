@@ -53,10 +53,11 @@ PDN_STRAP_PITCH = 10.8
 PLACE_DENSITY = 0.62
 SCAN_CHAINS = 8
 
-# Clock tree and timing repair, margins in ps. Timing repair sees the scan enable's nets only
-# with placement parasitics. One of them, 98 scan inputs on a BUFx24, came out at 336 ps of slew
-# at FF once extracted, 31% over its estimate, against the 320 ps limit, so slew is repaired
-# to 60% of the limit.
+# Clock tree and timing repair, margins in ps. The scan enable's nets were repaired only in
+# placement, before the tree, since the functional mode holds scan_en constant; every electrical
+# repair now leaves scan_en free. One of them, 98 scan inputs on a BUFx24, came out at 336 ps of
+# slew at FF once extracted, 31% over its estimate, against the 320 ps limit, so slew is
+# repaired to 60% of the limit.
 SETUP_MARGIN = 5
 HOLD_MARGIN = 15
 SLEW_MARGIN = 40

@@ -19,7 +19,10 @@ report_stage 5_1_global_route_before_repair
 
 # Repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
+# scan_en free for the electrical repair, as after the tree
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose

@@ -6,7 +6,12 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Slew, capacitance and fanout repair with scan_en free, as in placement: with the case analysis of
+# the functional mode the scan-enable nets count as constant and are left unrepaired, and the clock
+# gates' scan-enable buffers added by the tree hang on them (324 ps of slew at SS on one of them).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 
 # The kit's delay cells fall under the platform's bar on small cells. Hold repair alone may use
