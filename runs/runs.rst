@@ -198,6 +198,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 19,712
      - :doc:`signoff_b`
+   * - route_c
+     - ``3f31ae5``
+     - global route (stopped at detailed routing)
+     - 0.0 (estimate)
+     - 0
+     - 0.0 (FF, estimate)
+     - 0
+     - -
+     - 19,712
+     - :doc:`route_c`
    * - function_rr
      - ``8a2dd0b`` and the bench check of ``5442ba2``
      - bench, coverage and mutants on the prefetch-buffer RTL
