@@ -424,6 +424,63 @@ proc nearest {point items} {
   return $best
 }
 
+# The logic source of a net: its driver through buffers, or its port
+proc logic_source {net} {
+  global source_of
+  set key [$net getId]
+  if {[info exists source_of($key)]} {
+    return $source_of($key)
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    set result [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven"}]
+  } else {
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set result [logic_source [[$inst findITerm A] getNet]]
+    } else {
+      set result "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  set source_of($key) $result
+  return $result
+}
+
+# What every logic input and output port reads, outside the scan path: the inputs of cells other
+# than buffers, but for the scan inputs, and the ports other than scan_out. A reordering may change
+# only the scan path, and this is compared before and after it.
+proc functional_sources {} {
+  global source_of
+  array unset source_of
+  set block [ord::get_db_block]
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [logic_source $net]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [string match "scan_out*" [$bterm getName]]} {
+      continue
+    }
+    dict set sources "port [$bterm getName]" [logic_source $net]
+  }
+  return $sources
+}
+set sources_before [functional_sources]
+
 set hops_before 0
 set hops_after 0
 set chained 0
@@ -467,17 +524,24 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     incr hops_after
   }
 
-  # The scan output's first buffer, or the port, moves from the old last flop to the new one.
+  # The scan output's buffers, or the port, move from the old last flop to the new one, up to the
+  # first net that also feeds logic: a buffer that drives logic stays on the old flop.
   set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   set sink $port
   set net [$port getNet]
+  set shared 0
   while {$net ne $last_net} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set shared 1
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "cts: no buffer path from scan_out\[$index\] back to its chain"
     }
-    set sink [[$driver getInst] findITerm A]
-    set net [$sink getNet]
+    if {!$shared} {
+      set sink [[$driver getInst] findITerm A]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   set net [[$buffer findITerm Y] getNet]
   foreach inst $order {
@@ -488,16 +552,45 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
   }
   $sink disconnect
   $sink connect $net
-  set outputs [lmap inst $inside_buffers {[$inst findITerm Y] getNet}]
-  foreach inst $inside_buffers {
-    odb::dbInst_destroy $inst
+
+  # The buffers that fed only the old scan path go, last first. A buffer that also drives logic
+  # stays where it is.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set kept {}
+    foreach inst $inside_buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        set removed 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set inside_buffers $kept
   }
-  foreach output $outputs {
-    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
-      odb::dbNet_destroy $output
+}
+
+# Every logic input and output port must read what it read before the reordering.
+set sources_after [functional_sources]
+set changed 0
+dict for {pin source} $sources_before {
+  if {![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source} {
+    incr changed
+    if {$changed <= 10} {
+      puts "cts: $pin read $source before the scan reordering and [expr {[dict exists $sources_after $pin] ? [dict get $sources_after $pin] : {nothing}}] after"
     }
   }
 }
+if {$changed || [dict size $sources_after] != [dict size $sources_before]} {
+  error "cts: the scan reordering changed what $changed logic pins read ([dict size $sources_before] pins before, [dict size $sources_after] after)"
+}
+puts "cts: [dict size $sources_after] logic pins read the same sources after the scan reordering"
+
 set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
 if {$chained != $scan_flops} {
   error "cts: $chained flops found in the chains, against $scan_flops scan flops"
