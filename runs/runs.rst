@@ -208,6 +208,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 19,712
      - :doc:`route_c`
+   * - signoff_c
+     - ``3e9b27b``
+     - whole sign-off, own checks (netlist not equal to the RTL)
+     - +33.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 19,712
+     - :doc:`signoff_c`
    * - function_rr
      - ``8a2dd0b`` and the bench check of ``5442ba2``
      - bench, coverage and mutants on the prefetch-buffer RTL
