@@ -294,7 +294,9 @@ beside its clock pin, driven from one level above the nearest leaf of the
 register tree, and is held 10 ps ahead of the flops, which gives its inputs
 the hold time they need. After the tree every scan chain is reordered leaf
 by leaf, so that neighbours in a chain share a clock leaf and need no hold
-buffer. The port budgets count from the mean arrival at the port registers,
+buffer. A buffer that feeds logic as well as the chain stays where it is,
+and the stage compares what every logic pin reads before and after the
+reordering (``runs/signoff_c.rst``). The port budgets count from the mean arrival at the port registers,
 so the constraints are read again once the tree is built.
 
 Power

@@ -45,7 +45,9 @@ leaves, and each saw the skew between them. A direct step inside one leaf
 keeps about 18 ps of hold at FF, enough for the 15 ps margin. After the tree
 each chain now keeps its flops but visits them leaf by leaf, nearest leaf
 first, which left 1,373 steps between leaves. The hold buffers fell to 1,885
-and the cells after repair from 47,303 to 41,636.
+and the cells after repair from 47,303 to 41,636. (In run ``signoff_c`` this
+reordering moved a buffer that fed logic as well as the scan output; it was
+fixed in commit ``7a11254``, see ``runs/signoff_c.rst``.)
 
 **The tree of the free flops.** On the prefetch-buffer RTL the same tree
 gave 119 ps of skew and 426 ps of insertion. The latest sinks were all free
