@@ -187,8 +187,9 @@ six. A review of that change found the cases below.
      - The estimate names ``fakeram_256x64``, and both checks run on the
        final layout.
      - The power and ir checks of the whole sign-off (run ``power_b7`` on
-       the ``route_b7`` layout, and run ``signoff_a`` on the prefetch-buffer
-       RTL: 60.5 mW, 1.76% on the worst rail).
+       the ``route_b7`` layout, run ``signoff_a`` on the prefetch-buffer
+       RTL, and run ``signoff_d``, the build of record: 60.36 mW, 1.65% on
+       the worst rail).
    * - B2
      - Serious
      - 1.5 mW for each half understated the split bank, since each half has

@@ -348,14 +348,14 @@ Run              What ran
                  ``make model-planted`` and the RTL half of
                  ``scripts/reset_x.sh``, on the RTL with the three-entry
                  prefetch buffer
-``signoff_b7``   the whole sign-off and ``scripts/own_checks.sh`` on the
-                 layout of run ``route_b7`` (RTL ``dee7ad8``, which still has
-                 the two-entry skid buffer)
+``signoff_d``    ``make signoff`` from a clean checkout at commit
+                 ``855ea5c``: the build, the whole sign-off and
+                 ``scripts/own_checks.sh`` on the RTL with the prefetch buffer
 ===============  =============================================================
 
-The gate-level runs, the scan shift and the netlist half of the four-state
-reset check have not run on the prefetch buffer yet. Their results below are
-those of the skid buffer.
+Run ``signoff_d`` also ran the bench, coverage and mutant checks, with the
+results of run ``function_rr`` (16 of 16 runs, 569 of 573 lines, 30 of 30
+mutants and 19 of 20 control mutants, mutant 107 surviving).
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +376,8 @@ those of the skid buffer.
      - ``function_rr``
    * - Power from the workload's activity
      - sign-off check ``power``
-     - not run, because the estimate named ``fakeram_256x128``
-     - ``signoff_b7``
+     - 60.36 mW at TT, SRAMs on the specification's estimates
+     - ``signoff_d``
    * - Box result to next-node request
      - ``+test=latency +seed=2``
      - 4 cycles (limit 5)
@@ -457,16 +457,16 @@ those of the skid buffer.
    * - Four-state reset simulation (Icarus)
      - ``scripts/reset_x.sh``
      - RTL: pass, 237 samples known, and final netlist: pass
-     - RTL ``function_rr``, netlist ``signoff_b7``
+     - RTL ``function_rr``, netlist ``signoff_d``
    * - Scan shift through every chain
      - ``scripts/scan_shift.sh``
      - pass, 8 chains shifted at 10 ns on the final netlist
-     - ``signoff_b7``
+     - ``signoff_d``
    * - Gate-level runs
      - sign-off check ``gatesim``: all twelve runs on the synthesized and the
        final netlist, from three random starts and all ones
      - 24 of 24 pass
-     - ``signoff_b7``
+     - ``signoff_d``
    * - Line and branch coverage
      - sign-off check ``coverage``
      - 99.3% of lines (569 of 573), 99.0% of branches (194 of 196)
@@ -478,13 +478,13 @@ those of the skid buffer.
      - ``function_rr``
    * - Vt mix, utilization and outline
      - ``scripts/own_checks.sh``
-     - pass: no SLVT cells, 53.82% utilization, die 4.0000:1
-     - ``signoff_b7``
+     - pass: no SLVT cells, 54.33% utilization, die 4.0000:1
+     - ``signoff_d``
    * - Clock tree of ``clk`` against our own targets
      - ``scripts/own_checks.sh``
-     - fail: 400.2 ps of insertion and 115.2 ps of skew at SS against 350
-       and 60 ps, listed as pending
-     - ``signoff_b7``
+     - pass: 342.9 ps of insertion and 43.8 ps of skew at SS against 350
+       and 60 ps
+     - ``signoff_d``
    * - Flat timing across a hierarchy
      - none, because the block is one flat macro and the sign-off timing
        check is already flat

@@ -158,16 +158,6 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 19,712
      - :doc:`rec_ready`
-   * - views_readback
-     - ``63385d6`` layout, views of ``cd74c1a``
-     - views written and read back
-     - -
-     - -
-     - -
-     - -
-     - -
-     - 19,712
-     - :doc:`views_readback`
    * - cts_balance
      - ``8a2dd0b`` RTL, trees up to ``4466903``
      - timing repair
@@ -218,6 +208,26 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 19,712
      - :doc:`signoff_c`
+   * - signoff_d
+     - ``855ea5c``, recorded at ``bf665e3``
+     - whole sign-off, own checks, release
+     - +32.8
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 19,712
+     - :doc:`signoff_d`
+   * - views_readback
+     - ``855ea5c`` (views of run ``signoff_d``)
+     - views written by ``make signoff`` and read back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,712
+     - :doc:`views_readback`
    * - function_rr
      - ``8a2dd0b`` and the bench check of ``5442ba2``
      - bench, coverage and mutants on the prefetch-buffer RTL
