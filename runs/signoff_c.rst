@@ -1,5 +1,5 @@
 Third whole build: the scan reordering broke a counter
-=====================================================
+======================================================
 
 The third ``make signoff`` that ran to the end (commit ``3e9b27b``, 14
 threads, from a clean checkout) carried the electrical repair with
@@ -82,19 +82,19 @@ bench would have caught it only through ``test=backpressure``.
 Figures
 -------
 
-=======================================  ============  ============  ============
+=======================================  =============  =============  =============
 Figure                                   ``signoff_a``  ``signoff_b``  This run
-=======================================  ============  ============  ============
-Placed cells                             42,498        42,552        42,825
-Setup WNS, SS                            +23.1 ps      +47.1 ps      +33.2 ps
-Hold WNS, FF                             +4.6 ps       +4.2 ps       +6.2 ps
-Clock insertion, SS, max (our check)     352.1 ps      354.8 ps      341.1 ps
-Clock skew, SS (our check)               67.1 ps       54.3 ps       42.5 ps
-Worst pin slew, any corner               690 ps        335.8 ps      229.8 ps
-Wire length                              322 mm        327 mm        327 mm
-Power, TT                                60.49 mW      not read      60.35 mW
-IR drop, VDD / VSS                       1.09% / 1.76%  not read      1.07% / 1.65%
-=======================================  ============  ============  ============
+=======================================  =============  =============  =============
+Placed cells                             42,498         42,552         42,825
+Setup WNS, SS                            +23.1 ps       +47.1 ps       +33.2 ps
+Hold WNS, FF                             +4.6 ps        +4.2 ps        +6.2 ps
+Clock insertion, SS, max (our check)     352.1 ps       354.8 ps       341.1 ps
+Clock skew, SS (our check)               67.1 ps        54.3 ps        42.5 ps
+Worst pin slew, any corner               690 ps         335.8 ps       229.8 ps
+Wire length                              322 mm         327 mm         327 mm
+Power, TT                                60.49 mW       not read       60.35 mW
+IR drop, VDD / VSS                       1.09% / 1.76%  not read       1.07% / 1.65%
+=======================================  =============  =============  =============
 
 Power at TT in mW: clock 5.28, sequential 4.98, combinational 4.35, SRAMs
 45.75 (internal 39.68, switching 5.18, leakage 1.10). The clock-pin slew
