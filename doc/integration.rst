@@ -9,7 +9,11 @@ check inside it.
 The figures below come from run ``signoff_e``, the build of record (commit
 ``ec0bbe6``, ``BEAMS`` = 8), whose RTL has the prefetch buffer behind
 ``rec_ready`` (review row B4), and from run ``views_readback``, which read
-back its views. A figure from any other run names that run.
+back its views. Run ``signoff_g``, one ``make signoff`` of commit
+``8c52e94`` from an empty ``build/``, built the same layout (the same
+database, netlist and DEF, and the same GDS geometry), so every figure here
+is also that of the clean build, and the release views are its views. A
+figure from any other run names that run.
 
 Outline and placement
 ---------------------

@@ -342,7 +342,8 @@ Verification results
 
 Each test below names the testbench run that performs it (its entry of
 ``plusargs`` in ``design.json``) or the script, and its last result with the
-run that gave it. Two runs stand behind the table.
+run that gave it. Two runs stand behind the table, and run ``signoff_g``
+repeated the second.
 
 ===============  =============================================================
 Run              What ran
@@ -352,6 +353,9 @@ Run              What ran
 ``signoff_e``    ``make signoff`` at ``BEAMS`` = 8 (commit ``ec0bbe6``): the
                  build, the whole sign-off with all twelve bench runs,
                  coverage and mutants, and ``scripts/own_checks.sh``
+``signoff_g``    ``make signoff`` of commit ``8c52e94`` from an empty
+                 ``build/``: the same layout, figures and check results as
+                 ``signoff_e``, and the record check passed
 ===============  =============================================================
 
 .. list-table::

@@ -240,7 +240,7 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - :doc:`signoff_e`
    * - signoff_f
      - ``8c52e94``, from an empty ``build/``
-     - detailed routing, not finished
+     - detailed routing, stopped unfinished
      - -17.9 (global route estimate)
      - -61.0 (estimate)
      - 0.0 (FF, estimate)
@@ -248,6 +248,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`signoff_f`
+   * - signoff_g
+     - ``8c52e94``, from an empty ``build/``
+     - whole sign-off, own checks, release; the layout of ``signoff_e``
+     - +3.9
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_g`
    * - views_readback
      - ``ec0bbe6`` (views of run ``signoff_e``)
      - views written by ``make signoff`` and read back

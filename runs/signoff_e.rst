@@ -9,8 +9,8 @@ stages ran at three commits: synthesis to placement at ``3a674ce``, the
 tree to detailed routing at ``ee760c8`` and the ECO stage onwards at
 ``ec0bbe6``. Every stage's inputs are those of ``ec0bbe6``, because a stage
 runs again when the content of its inputs changes. Its figures were
-recorded at commit ``8c52e94``. Run ``signoff_f`` builds that commit from
-an empty ``build/``.
+recorded at commit ``8c52e94``. Run ``signoff_g`` built that commit from
+an empty ``build/`` and gave the same layout.
 
 .. image:: signoff_e.png
    :width: 100%
@@ -183,4 +183,6 @@ DRC ran on 47 of the die's 232 windows, which the sign-off command draws,
 and 23,837 markers in 14 rules that stock blocks also break were not
 judged. The SRAMs are abstracts with typical timing only, so every path
 through them and their power are estimates. The build was not made from an
-empty ``build/`` in one command, which run ``signoff_f`` does.
+empty ``build/`` in one command. Run ``signoff_g`` did that at commit
+``8c52e94`` and built the same layout (run ``signoff_f`` did it too, left
+this layout at the mirroring after the tree, and did not finish).

@@ -10,6 +10,13 @@ against the specification's port budgets, beside the block's own timing
 from the delivered netlist, SPEF and SDC. Paths through the SRAMs rest on their
 typical-only views, so every figure here is an estimate.
 
+The release build, run ``signoff_g`` (commit ``8c52e94`` from an empty
+``build/``), wrote the same views: ``bhc.v``, ``bhc_physical.v``,
+``bhc.lef``, both SDC files and both Liberty models are the same files,
+``bhc.spef`` differs only in its ``*DATE`` line and ``bhc.gds`` only in its
+time stamps. ``make -C flow read_views`` on that build took 1 min 36 s and
+printed the same 40 result lines as on ``signoff_e``.
+
 What the views hold
 -------------------
 

@@ -6,11 +6,11 @@ Tinikling-BHC (`bhc`) is the multi-return lidar beam hit collector of a sensor-s
 
 ![Routed layout of run signoff_e with the power grid](runs/signoff_e_grid.png)
 
-The pictures show the layout of release 1.1 (run `signoff_e`, flow of commit `ec0bbe6`, `BEAMS` = 8): cells and signal routing above, and below the power grid (M5 and M6 straps, M7 supply pins, the SRAMs' macro grids) over the cell outlines. The specification is in [doc/specification.rst](doc/specification.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the runs in [runs/runs.rst](runs/runs.rst).
+The pictures show the layout of release 1.1 (run `signoff_e`, flow of commit `ec0bbe6`, `BEAMS` = 8, which the clean build `signoff_g` of commit `8c52e94` repeated exactly): cells and signal routing above, and below the power grid (M5 and M6 straps, M7 supply pins, the SRAMs' macro grids) over the cell outlines. The specification is in [doc/specification.rst](doc/specification.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Every figure below comes from run `signoff_e`: the flow of commit `ec0bbe6` at `BEAMS` = 8 on 14 threads, judged by the whole sign-off run and our own checks, and recorded in `runs/signoff.csv` at commit `8c52e94`.
+Every figure below comes from run `signoff_e`: the flow of commit `ec0bbe6` at `BEAMS` = 8 on 14 threads, judged by the whole sign-off run and our own checks, and recorded in `runs/signoff.csv` at commit `8c52e94`. Run `signoff_g`, one `make signoff` of `8c52e94` from an empty `build/`, built the same layout and gave the same figures (`runs/signoff_g.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -53,18 +53,25 @@ Run `signoff_e` passed every check of the sign-off command and all six of our ow
 SIGNOFF PASS bhc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-`signoff/pending` is empty. Run `signoff_f`, one `make signoff` of commit `8c52e94` (which holds that record) from an empty `build/`, had not finished when this was written, so the design is not yet signed off from a clean build at that commit. It already differs from `signoff_e` from the pin access of global routing on (47,170 against 47,172 cells there), so the flow does not repeat exactly, although the record allows 2% (`runs/signoff_f.rst`).
+`signoff/pending` is empty. Run `signoff_g`, one `make signoff` of commit `8c52e94` (which holds that record) from an empty `build/`, in a clone beside the locked limits, gave:
+
+```
+SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+and all six of our own checks passed. It built the same layout as `signoff_e` (the same databases, netlist and DEF, and the same GDS geometry), so every figure of the record repeated exactly (`runs/signoff_g.rst`). An earlier clean build of the same commit, run `signoff_f`, did not finish, but it had already left that layout: OpenROAD's mirroring step after the repair that follows the tree mirrored one flop more, because the order in which it visits cells can change from run to run when earlier steps of the same process ran on several threads (`runs/signoff_f.rst`). So a clean build lands on one of at least two layouts, and only the one of `signoff_e` and `signoff_g` has been through sign-off.
 
 What stays open or rests on estimates:
 
 - Setup at SS is +3.9 ps and hold at FF +2.6 ps. The worst setup path is the input of `node_ready` to the dispatcher's request flags, whose clock arrives 63 ps before the mean that the input budget counts from. Flat timing at the chip level may read hold a few picoseconds worse, so the integration notes ask for a flat hold check there.
 - The SRAMs are abstracts with typical timing only, so every path through them, their power and the IR drop are estimates.
 - No Liberty model of the shift mode is provided. The integration notes say how scan is timed at the top.
+- The flow does not repeat exactly at a fixed thread count, for the mirroring reason above. Taking the mirroring out of `repair.tcl` and `detail_place.tcl` should remove this cause; it was not tried, because it changes the layout and needs a new record.
 - DRC ran on the windows that the sign-off command samples on a die of this size. The flow is one flat level, so there is no timing across a hierarchy to check.
 
 ## Threads
 
-`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly, and builds the same layout. `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
+`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly. Even at 14 threads a build can differ from the release in one flop's orientation after the repair that follows the tree, and in the routing built on it (`runs/signoff_f.rst`); of two clean builds of `8c52e94`, `signoff_g` gave the release layout exactly and `signoff_f` did not (it did not finish). `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
 
 ## Hand-off views
 
@@ -72,11 +79,13 @@ What stays open or rests on estimates:
 
 ## Release 1.1
 
-Release 1.1 is the layout of run `signoff_e` (flow of commit `ec0bbe6`, figures recorded at `8c52e94`), at `BEAMS` = 8 on a die of 289.44 x 72.36 um. `signoff run signoff/bhc.toml --release` on that build, in a checkout of commit `e8a3ab7` beside the locked limits, gave:
+Release 1.1 is the build of run `signoff_g`: one `make signoff` of commit `8c52e94` (which holds the record) from an empty `build/`, at `BEAMS` = 8 on a die of 289.44 x 72.36 um. Its layout is that of run `signoff_e` (flow of commit `ec0bbe6`), whose figures the record holds. `signoff run signoff/bhc.toml --release` on that build, in the same clone beside the locked limits, gave:
 
 ```
 SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
+
+The same command on the build of `signoff_e`, in a checkout of commit `e8a3ab7`, had given the same line.
 
 Its views, in `build/flow/views`, are `bhc.gds`, `bhc.lef`, `bhc.v`, `bhc_physical.v`, `bhc.spef`, `bhc_func.sdc`, `bhc_shift.sdc`, `bhc_slow.lib` and `bhc_fast.lib`. They are rebuilt from this repository by `make signoff` (or `make final`) and are not committed. Power at the sustained workload is 60.99 mW at TT, and the static drop is 1.13% on `VDD` and 1.62% on `VSS`, both resting on the SRAM estimates.
 
