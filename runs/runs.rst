@@ -258,6 +258,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 20,944
      - :doc:`signoff_g`
+   * - mirror_repeat
+     - ``8c52e94`` (scratch copy of ``repair.tcl`` that writes the placement before and after the mirroring), on the ``4_1_cts`` database of ``signoff_e``
+     - repair after the tree, nine runs at 4 and 1 thread; 15,691 or 15,690 cells mirrored on 4 threads, 15,690 on 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,944
+     - :doc:`signoff_f`
    * - views_readback
      - ``ec0bbe6`` (views of run ``signoff_e``)
      - views written by ``make signoff`` and read back

@@ -37,7 +37,8 @@ The step that differs is OpenROAD's ``optimize_mirroring``. To check that
 it, and not the load on the machine, makes the difference, ``repair.tcl``
 was run again on the ``4_1_cts`` database of ``signoff_e`` with the
 placement written out just before and just after the mirroring step and
-nothing else changed (scratch runs, not part of the flow):
+nothing else changed (run ``mirror_repeat`` in the runs table; scratch
+runs, not part of the flow):
 
 .. list-table::
    :header-rows: 1
