@@ -206,6 +206,22 @@ for clock-to-output, logic, wires and setup at SS. The insert-merge loop is
 the longest path that cannot be cut: 24-bit comparisons against all eight
 entries, a one-hot select and one multiplexer level, about 20 cell levels.
 
+Hold at the fast corner keeps a margin of the block's own. Flat timing of a
+chip in OpenSTA, with each block's netlist and parasitics inside the chip's,
+has read hold inside an ASAP7 block 4 to 6 ps worse than the block timed
+alone (the signoff command's notes on closing, section "asap7, at 20,000
+cells and more"): the chip's tree delivers the clock to the block's pin with
+its own slew, and the block's edge nets see the chip's loads. The block
+therefore keeps at least 6 ps of hold slack at FF in both modes after
+sign-off extraction, on top of the 8 ps hold uncertainty of the constraints
+(goal ``hold_slack_ns``, at least 0.006 ns), so that the chip needs no flat
+hold check of the block's inside. The flow reaches it in two steps. Hold
+repair on the placement and global-route estimates works to 15 ps
+(``HOLD_MARGIN``); in release 1.1 that left every endpoint but two scan hops
+at 10 ps or more once extracted (run ``signoff_e``). The ECO stage, on its
+own extraction, which reads hold within 0.01 ps of sign-off's, then swaps
+cells to reach 7 ps (``HOLD_GOAL``), 1 ps above the goal.
+
 Each stream port is registered at the edge. The intersection units use
 480 ps of the cycle outside the block and the packer 420 ps, which leaves
 about 560 ps from an input pin to its port register and about 620 ps from

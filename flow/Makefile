@@ -33,7 +33,7 @@ export FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.li
 export MACRO_LIBS = $(ADDITIONAL_LIBS)
 export PLATFORM_DIR RESULTS REPORTS PROJECT_DIR
 export CORE_UTILIZATION CORE_ASPECT DIE_ROWS MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL OUTPUT_CHANNEL
-export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CLOCK_GATE_FLOPS CLOCK_GATE_SPAN BEAMS
+export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN INPUT_SETUP_GUARD HOLD_GOAL CLOCK_GATE_FLOPS CLOCK_GATE_SPAN BEAMS
 export FUNC_SDC = $(PROJECT_DIR)/constraints/bhc_func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so our addition must come from the command line.
@@ -141,8 +141,8 @@ $(STAMPS)/cts: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt $
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts,4_1_cts)
 
-$(STAMPS)/repair: $(RESULTS)/4_1_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/repair.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN))
+$(STAMPS)/repair: $(RESULTS)/4_1_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/repair.tcl $(SCRIPTS)/repair_hold.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(INPUT_SETUP_GUARD))
 
 $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair
 	$(call run_stage,repair,4_2_repair)
@@ -150,8 +150,8 @@ $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair
 cts: $(RESULTS)/4_2_repair.odb
 
 # Routing and fill
-$(STAMPS)/global_route: $(RESULTS)/4_2_repair.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/global_route.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN))
+$(STAMPS)/global_route: $(RESULTS)/4_2_repair.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/repair_hold.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(INPUT_SETUP_GUARD))
 
 $(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route
 	$(call run_stage,global_route,5_1_global_route)
@@ -172,7 +172,7 @@ route: $(RESULTS)/5_3_fill.odb
 
 # ECO on the routed database
 $(STAMPS)/eco: $(RESULTS)/5_3_fill.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SETUP_MARGIN))
+	$(call stamp,$(filter-out FORCE,$^),$(SETUP_MARGIN) $(HOLD_GOAL))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,eco,6_1_eco)

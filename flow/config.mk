@@ -67,6 +67,15 @@ SETUP_MARGIN = 5
 HOLD_MARGIN = 15
 SLEW_MARGIN = 40
 
+# Hold repair keeps its delay off the nets of input paths with less setup slack than this at the
+# slow corner, in ps, so that an input's setup-critical branches carry no hold buffer.
+INPUT_SETUP_GUARD = 100
+
+# The block's own hold margin at the fast corner after extraction, in ps: flat timing at the chip
+# reads hold a few ps worse than the block alone, and the specification asks for 6 ps. The ECO
+# stage's extraction reads hold within 0.01 ps of sign-off's, and its swaps reach 7 ps.
+HOLD_GOAL = 7
+
 # Largest number of flops behind one clock gate, and the largest half perimeter in um that they
 # span. Larger gates are split by location.
 CLOCK_GATE_FLOPS = 48

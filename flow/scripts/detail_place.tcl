@@ -11,8 +11,10 @@ repair_design
 # Back to functional mode for the report
 set_case_analysis 0 [get_ports scan_en]
 
+# No optimize_mirroring: its visiting order follows a hash table keyed by net addresses, so
+# after the multi-threaded steps before it in the same process it could mirror another set of
+# cells from run to run. Without it every cell keeps the orientation of its row.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 check_macros

@@ -25,12 +25,13 @@ report_stage 6_1_eco_before
 
 set ::swaps {}
 
+# Worst slacks in ps, the unit of the constraints and of the margins
 proc setup_wns {} {
-  return [sta::worst_slack_scene [sta::find_scene slow] max]
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 }
 
 proc hold_wns {} {
-  return [sta::worst_slack_scene [sta::find_scene fast] min]
+  return [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 }
 
 # Names of the cells that drive the data path of the worst path to an endpoint, from the
@@ -83,9 +84,10 @@ proc failing_endpoints {kind corner margin} {
 }
 
 # Swaps cells of each failing endpoint's path to one flavor until the endpoint reaches its
-# margin. A swap stays only while the other check's worst slack keeps at or above where it stood.
-proc fix {kind corner flavor other margin} {
-  set floor [expr {min(0.0, [$other])}]
+# margin. A swap stays only while the other check's worst slack keeps at or above its own target,
+# or where it stood if that was below the target.
+proc fix {kind corner flavor other margin other_margin} {
+  set floor [expr {min($other_margin, [$other])}]
   set ends [failing_endpoints $kind $corner $margin]
   puts "eco: [llength $ends] $kind endpoints below $margin ps at $corner"
   foreach end $ends {
@@ -107,11 +109,14 @@ proc fix {kind corner flavor other margin} {
   }
 }
 
-# Hold: LVT to the slower RVT. Setup: LVT to SLVT, up to the setup margin of the repair
-# stages. With a target of 0 ps this stage ended at 0.0 ps and sign-off read -1.9 ps on the
-# same paths, because its extraction and delay calculation differ from ours by a few ps.
-fix min fast R setup_wns 0.0
-fix max slow SL hold_wns $::env(SETUP_MARGIN)
+# Hold: LVT to the slower RVT, up to the block's hold goal. On a scan hop from one flop's QN
+# straight to the next flop's SI the only cell is the launching flop, and its RVT twin is about
+# 9 ps slower from clock to QN at the fast corner. Setup: LVT to SLVT, up to the setup margin of
+# the repair stages. With a setup target of 0 ps this stage ended at 0.0 ps and sign-off read
+# -1.9 ps on the same paths, because its extraction and delay calculation differ from ours by a
+# few ps.
+fix min fast R setup_wns $::env(HOLD_GOAL) $::env(SETUP_MARGIN)
+fix max slow SL hold_wns $::env(SETUP_MARGIN) $::env(HOLD_GOAL)
 
 # The swaps are applied to the routed database in a session of its own, because the
 # extraction here drops the router's patches from the wires in memory.

@@ -1,5 +1,6 @@
 # Global routing on M2 to M7, with timing on the routed estimate
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+source $::env(PROJECT_DIR)/flow/scripts/repair_hold.tcl
 read_stage 4_2_repair
 set ::clock_tree_built 1
 read_constraints
@@ -25,7 +26,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt

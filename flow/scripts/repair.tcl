@@ -1,5 +1,6 @@
 # Setup and hold repair at the slow and fast corners together
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+source $::env(PROJECT_DIR)/flow/scripts/repair_hold.tcl
 read_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints
@@ -17,10 +18,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 # The kit's delay cells fall under the platform's bar on small cells. Hold repair alone may use
 # them, since the SRAM inputs (50 ps of hold) and the scan paths need more delay than one buffer.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
+repair_hold
 
+# No optimize_mirroring, as in detailed placement: its order is not repeatable run to run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 
