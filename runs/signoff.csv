@@ -3,17 +3,17 @@ bhc,bench_box_to_node_cycles,4
 bhc,bench_cycles,7566
 bhc,bench_same_beam_cycles,240
 bhc,bench_same_beam_hits,240
-bhc,cell_area_um2,7873.3
+bhc,cell_area_um2,7881.89
 bhc,core_area_um2,20554.3
 bhc,die_area_um2,20943.9
 bhc,excepted_endpoints,276
 bhc,exceptions,14
-bhc,hold_slack_ns,0.002646
+bhc,hold_slack_ns,0.008762
 bhc,insert_rate,1
 bhc,max_delays_ns,1.0666
 bhc,period_ns,1.0666
-bhc,power_mw,60.992
-bhc,setup_slack_ns,0.003853
+bhc,power_mw,60.9837
+bhc,setup_slack_ns,0.02909
 bhc,synth_cells,42463
-bhc,timed_endpoints,45012
-bhc,wire_length_um,360605
+bhc,timed_endpoints,45014
+bhc,wire_length_um,359915
