@@ -6,14 +6,14 @@ block is one flat ASAP7 hard macro with eight SRAM macros inside. It has no
 hierarchy of hardened blocks, so there is no flat timing across levels to
 check inside it.
 
-The figures below come from run ``signoff_e``, the build of record (commit
-``ec0bbe6``, ``BEAMS`` = 8), whose RTL has the prefetch buffer behind
-``rec_ready`` (review row B4), and from run ``views_readback``, which read
-back its views. Run ``signoff_g``, one ``make signoff`` of commit
-``8c52e94`` from an empty ``build/``, built the same layout (the same
-database, netlist and DEF, and the same GDS geometry), so every figure here
-is also that of the clean build, and the release views are its views. A
-figure from any other run names that run.
+The figures below come from run ``signoff_h``, the build of release 1.2
+(one ``make signoff`` of commit ``f939bc5`` from an empty ``build/``,
+``BEAMS`` = 8, recorded at commit ``b3f1754``), whose RTL has the prefetch
+buffer behind ``rec_ready`` (review row B4), and from run
+``views_readback``, which read back its views. Run ``signoff_i``, a second
+clean build of the same flow, built the same layout (the same databases,
+netlists and DEF, and the same GDS geometry), so every figure here is also
+that of the second build. A figure from any other run names that run.
 
 Outline and placement
 ---------------------
@@ -79,20 +79,20 @@ rows above, so that run checked the connection but not the drop.
 Power and IR drop
 -----------------
 
-Run ``signoff_e`` took the sustained workload of the testbench (9,130.5 ns
-at the signed-off period, 556.9 nJ) on its own layout at TT.
+Run ``signoff_h`` took the sustained workload of the testbench (9,130.5 ns
+at the signed-off period, 556.8 nJ) on its own layout at TT.
 
 =================  ==========
 Group              Power (mW)
 =================  ==========
-Clock              5.44
+Clock              5.45
 Sequential         5.27
-Combinational      4.53
+Combinational      4.52
 Macros (SRAMs)     45.75
-Total              60.99
+Total              60.98
 =================  ==========
 
-Of the total, 46.59 mW is the internal (40.08 mW), switching (5.41 mW) and
+Of the total, 46.58 mW is the internal (40.09 mW), switching (5.39 mW) and
 leakage (1.11 mW) power that the Liberty views give at that activity. The
 other 14.40 mW are the SRAM estimates, 1.5 mW for each fakeregfile_128x64
 and 2.1 mW for each fakeram_256x64 half. The specification gives 1.5 mW for
@@ -100,7 +100,7 @@ an 8 kbit 128x64 and 3.0 mW for a 32 kbit 256x128, and square-root scaling
 gives 2.1 mW for a 16 kbit half, which has its own decoder.
 
 The static drop at TT is 7.94 mV (1.13%) on ``VDD`` and 11.35 mV (1.62%) on
-``VSS`` of 0.7 V. ``VSS`` is worst at (248.9, 20.4) um, over the middle of
+``VSS`` of 0.7 V (run ``signoff_h``). ``VSS`` is worst at (248.9, 20.4) um, over the middle of
 ``stack.bank[2].memory.memory``, the third stack SRAM from the east.
 ``VDD`` is worst at (242.2, 35.4) um, at a clock-tree delay buffer beside
 the west edge of the same SRAM. The limit of 2% per rail (14 mV) holds for
@@ -118,16 +118,16 @@ assumed. In scan shift both run at 100 MHz.
 
 Both clocks enter on the west edge and each drives its own tree. The table
 gives the insertion delay after the clock pin, for an ideal edge at the pin
-(run ``signoff_e``, from the models' clock-tree arcs and the sessions that
+(run ``signoff_h``, from the models' clock-tree arcs and the sessions that
 wrote them).
 
 ===========  ======  ============  =============  ==========  ===============
 Clock        Corner  Earliest pin  Mean register  Latest pin  Pin capacitance
 ===========  ======  ============  =============  ==========  ===============
-``clk``      SS      270.4 ps      298.0 ps       327.6 ps    11.26 fF
-``clk``      FF      171.1 ps      188.5 ps       211.0 ps    11.71 fF
-``reg_clk``  SS      47.0 ps       48.8 ps        50.8 ps     3.18 fF
-``reg_clk``  FF      29.0 ps       30.2 ps        31.6 ps     3.64 fF
+``clk``      SS      270.2 ps      295.1 ps       323.4 ps    10.96 fF
+``clk``      FF      170.8 ps      186.4 ps       208.5 ps    11.42 fF
+``reg_clk``  SS      46.6 ps       48.7 ps        50.7 ps     3.18 fF
+``reg_clk``  FF      28.6 ps       30.0 ps        31.5 ps     3.64 fF
 ===========  ======  ============  =============  ==========  ===============
 
 The port budgets count from the mean arrival at the block's registers. The
@@ -135,8 +135,8 @@ chip's clock plan should therefore clock the registers that exchange data
 with the block at that mean, which means the chip's clock reaches the
 block's pin one mean insertion delay earlier than those registers. With the
 BUFx4 driver that the block's constraints assume at each clock pin, the mean
-is 317.9 ps (SS) and 195.9 ps (FF) after the driver's input for ``clk``, and
-58.4 ps and 34.9 ps for ``reg_clk``.
+is 314.9 ps (SS) and 193.8 ps (FF) after the driver's input for ``clk``, and
+58.3 ps and 34.8 ps for ``reg_clk``.
 
 Port timing
 -----------
@@ -148,24 +148,30 @@ from the mean register arrival. Each input and output also has a minimum of
 margin. Both are signed off at both corners with 5% OCV and the uncertainty
 of the specification, and the table gives setup at SS and hold at FF. The
 slack is the block's own at the worst port of each group (run
-``signoff_e``, and the same in run ``views_readback``).
+``signoff_h``, as run ``views_readback`` read it from the delivered netlist,
+SPEF and SDC).
 
 ======================  =======  =========  ===============  ==============
 Ports (``func``)        Clock    Outside    Setup slack, SS  Hold slack, FF
 ======================  =======  =========  ===============  ==============
-stream inputs           clk      480 ps     3.9 ps           24.4 ps
-stream outputs          clk      480 ps     209.4 ps         51.6 ps
-``rec_ready``           clk      420 ps     268.9 ps         46.6 ps
-``rec_valid``,          clk      420 ps     168.6 ps         55.9 ps
+stream inputs           clk      480 ps     55.7 ps          26.9 ps
+stream outputs          clk      480 ps     209.2 ps         53.3 ps
+``rec_ready``           clk      420 ps     271.1 ps         45.4 ps
+``rec_valid``,          clk      420 ps     185.3 ps         60.9 ps
 ``rec_data``
-``cfg_*`` inputs        reg_clk  2.2 ns     1,452.6 ps       15.3 ps
-``cfg_ack``,            reg_clk  2.2 ns     1,612.2 ps       46.8 ps
+``cfg_*`` inputs        reg_clk  2.2 ns     1,453.7 ps       15.6 ps
+``cfg_ack``,            reg_clk  2.2 ns     1,611.6 ps       46.5 ps
 ``cfg_rdata``
-``scan_in[6:0]``,       clk      426.64 ps  260.6 ps         30.3 ps
+``scan_in[6:0]``,       clk      426.64 ps  256.3 ps         25.6 ps
 ``scan_out[6:0]``
-``scan_in[7]``,         reg_clk  1.6 ns     2,225.4 ps       34.7 ps
+``scan_in[7]``,         reg_clk  1.6 ns     2,225.3 ps       34.9 ps
 ``scan_out[7]``
 ======================  =======  =========  ===============  ==============
+
+The read-back groups all eight scan inputs and all eight scan outputs, so
+the row of ``scan_in[7]`` and ``scan_out[7]`` comes from a session on the
+same final database with the flow's extraction, which reads the same
+slacks as sign-off.
 
 The stream inputs are ``box_valid``, ``box_data``, ``hit_valid``,
 ``hit_data`` and ``node_ready``, and the stream outputs ``box_ready``,
@@ -174,9 +180,15 @@ their chain clock's period in ``func``. In ``shift`` both clocks run at
 10 ns and every port except the held ones has 4 ns outside, with
 ``scan_en`` at 1 and both resets inactive by case analysis.
 
-The worst hold slack inside the block is 2.6 ps at FF, and flat timing at
-the top with both netlists may read hold inside the block a few picoseconds
-worse than the block alone, so a flat hold check at the top is advised.
+The worst hold slack inside the block is 8.8 ps at FF in both modes, after
+sign-off extraction and with the 8 ps hold uncertainty in. Flat timing at
+the chip with both netlists may read hold inside the block a few
+picoseconds worse than the block alone (4 to 6 ps has been seen on ASAP7
+blocks), so the block keeps at least 6 ps of its own for that, as a goal of
+its sign-off (``hold_slack_ns``, specification, sizes and margins). The
+chip therefore needs no flat hold check of the block's inside paths; its
+own paths to and from the block's ports are timed against the budgets
+below.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous. Their wires to the reset
 synchronizers are bounded to one ``clk`` period and have no hold check
@@ -200,15 +212,15 @@ bound on its wire.
 Run ``views_readback`` timed the models in a one-instance top against these
 budgets and compared every port with the block's own timing. Without OCV on
 either side, the input slack agrees within 10 ps and the output setup slack
-within 4 ps. The clock-to-output arcs give only the latest change, so the
-model reads more hold slack at the outputs than the block has, up to 68 ps
-(SS) and 50 ps (FF) at ``box_ready`` and ``hit_ready``, up to 233 ps (SS)
+within 5 ps. The clock-to-output arcs give only the latest change, so the
+model reads more hold slack at the outputs than the block has, up to 73 ps
+(SS) and 52 ps (FF) at ``box_ready`` and ``hit_ready``, up to 226 ps (SS)
 and 152 ps (FF) at ``rec_data``, and up to 13 ps at the others. ``rec_data``
 comes from the three entries of the prefetch buffer through a select, so its
 earliest change is much earlier than its latest. With the chip's own 5%
-derate on the model, the inputs read up to 58 ps (SS) and 36 ps (FF) more
+derate on the model, the inputs read up to 55 ps (SS) and 35 ps (FF) more
 slack than at the block's sign-off, and output setup up to 19 ps (SS) and
-14 ps (FF) less. The block counts each budget from the derated late arrival
+15 ps (FF) less. The block counts each budget from the derated late arrival
 of its reference register and derates its own paths, and none of that is in
 the model. The chip should therefore hold its side of each port to the budget
 above, or time flat with ``bhc.v`` and ``bhc.spef``, and use the models for
@@ -250,7 +262,7 @@ behaviour at each port in reset.
 
 Without contention, a next-node request leaves at most 5 cycles after the
 box result that caused it (4 in the bench's ``test=latency``, run
-``signoff_e``). The intersection units size their ray contexts to this
+``signoff_h``). The intersection units size their ray contexts to this
 latency.
 
 Registers
@@ -290,17 +302,17 @@ own chain, so ``scan_en`` is also launched from ``reg_clk`` for chain 7. The
 clock tree is propagated and the parasitics are the extracted ones. The
 check fails if a pin is not reached or timed, or if any slack is negative.
 
-In run ``signoff_e`` it reached and timed all 10,846 pins (10,567 scan flops
-and 279 clock gates) at SS and at FF. The latest arrival is counted from
+In run ``signoff_h`` it reached and timed all 10,847 pins (10,567 scan flops
+and 280 clock gates) at SS and at FF. The latest arrival is counted from
 the port's input delay and includes the driver.
 
 ===========  ======  ===========  ==========  ==============
 Clock        Corner  Setup slack  Hold slack  Latest arrival
 ===========  ======  ===========  ==========  ==============
-``clk``      SS      5,309.8 ps   38.0 ps     474.8 ps
-``clk``      FF      5,566.9 ps   28.9 ps     319.0 ps
-``reg_clk``  SS      5,463.0 ps   211.1 ps    448.0 ps
-``reg_clk``  FF      5,647.0 ps   133.5 ps    285.9 ps
+``clk``      SS      5,291.2 ps   32.9 ps     494.8 ps
+``clk``      FF      5,542.5 ps   23.8 ps     324.3 ps
+``reg_clk``  SS      5,444.1 ps   242.5 ps    454.9 ps
+``reg_clk``  FF      5,634.5 ps   153.7 ps    298.6 ps
 ===========  ======  ===========  ==========  ==============
 
 SRAM macros

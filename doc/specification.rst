@@ -248,7 +248,8 @@ tree and repair add. With the first clock tree they added 23%, most of it
 hold buffers on the scan paths and the SRAM inputs, and ``BEAMS`` = 7 came
 nearest (run ``size_beams``). The balanced tree of release 1.0 adds about
 10%, so ``BEAMS`` is now 8, the planned eight beams in flight, with
-47,172 placed cells (run ``signoff_e``). The stack fills all four banks.
+47,172 placed cells in release 1.1 (run ``signoff_e``) and 47,185 in
+release 1.2 (run ``signoff_h``). The stack fills all four banks.
 
 Floorplan
 ---------
@@ -358,7 +359,7 @@ Verification results
 
 Each test below names the testbench run that performs it (its entry of
 ``plusargs`` in ``design.json``) or the script, and its last result with the
-run that gave it. Two runs stand behind the table, and run ``signoff_g``
+run that gave it. Two runs stand behind the table, and run ``signoff_i``
 repeated the second.
 
 ===============  =============================================================
@@ -366,12 +367,13 @@ Run              What ran
 ===============  =============================================================
 ``function_rr``  ``make model-test``, ``make model`` and ``make model-planted``,
                  which do not depend on the RTL
-``signoff_e``    ``make signoff`` at ``BEAMS`` = 8 (commit ``ec0bbe6``): the
-                 build, the whole sign-off with all twelve bench runs,
-                 coverage and mutants, and ``scripts/own_checks.sh``
-``signoff_g``    ``make signoff`` of commit ``8c52e94`` from an empty
-                 ``build/``: the same layout, figures and check results as
-                 ``signoff_e``, and the record check passed
+``signoff_h``    ``make signoff`` of commit ``f939bc5`` at ``BEAMS`` = 8 from an
+                 empty ``build/``: the build, the whole sign-off with all
+                 twelve bench runs, coverage and mutants, and
+                 ``scripts/own_checks.sh``; signed off again at ``b3f1754``,
+                 which holds its record
+``signoff_i``    the same in a second clone and build folder: the same
+                 layout, figures and check results as ``signoff_h``
 ===============  =============================================================
 
 .. list-table::
@@ -390,78 +392,78 @@ Run              What ran
      - ``+test=workload +seed=1``
      - 300 beams in 7,566 cycles, then a same-beam burst of 240 hits in 240
        cycles, one insertion per cycle
-     - ``signoff_e``
+     - ``signoff_h``
    * - Power from the workload's activity
      - sign-off check ``power``
-     - 60.99 mW at TT, SRAMs on the specification's estimates
-     - ``signoff_e``
+     - 60.98 mW at TT, SRAMs on the specification's estimates
+     - ``signoff_h``
    * - Box result to next-node request
      - ``+test=latency +seed=2``
      - 4 cycles (limit 5)
-     - ``signoff_e``
+     - ``signoff_h``
    * - Hit lists: insert, merge and drop
      - ``+test=lists +seed=3``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Stacks: spill, fill and overflow
      - ``+test=stack +seed=4``, ``+test=stack +seed=12``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Back-pressure and a full output stage
      - ``+test=backpressure +seed=5``
      - pass, 260 records held from idle and 515 with both banks full
-     - ``signoff_e``
+     - ``signoff_h``
    * - Configuration changes in traffic
      - ``+test=config +seed=6``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Protocol errors and the cases from the Murphi counterexamples
      - ``+test=errors +seed=7``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Round-robin order within a slot
      - every run: no sub-ray of a beam sends a second request before all
        eight roots of the beam have left
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - ``rst_n`` alone, in mid-traffic
      - ``+test=reset_clk +seed=8``, ``+test=reset_clk +seed=11``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - ``reg_rst_n`` alone, in mid-traffic
      - ``+test=reset_reg +seed=9``, each pulse during a write of ``WINDOW``
        or ``MODE``
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Both resets together
      - ``+test=reset_both +seed=10``, and the first reset of every run
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Each reset at its minimum length of 16 ns
      - the three reset runs: the first reset, two of the three resets in
        traffic, about half of the ``reg_rst_n`` pulses and every third pulse of the
        sweep below last exactly 16 ns
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Resets from a random start state
      - ``+verilator+rand+reset+2`` in the runs with seeds 8, 9, 10 and 12,
        all ones (``+verilator+rand+reset+1``) in seed 11
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Resets in each cycle of a transfer between the clocks
      - the three reset runs start a reset in each of the ten ``reg_clk``
        cycles of a register write and of a read; ``+test=errors +seed=7``
        moves the release of ``rst_n`` over a ``reg_clk`` cycle with a beam
        start held at the box port
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - An access in the first cycle after each reset
      - the three reset runs raise a register access in the first ``reg_clk``
        cycle after the reset; after ``rst_n`` a stale box result and hit are
        offered in the first ``clk`` cycle, and ``+test=reset_clk`` offers a
        beam start before any slot-free request
      - pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Murphi models
      - ``make model``
      - no error: ``request_protocol`` 665,765 states in 31 s,
@@ -474,39 +476,40 @@ Run              What ran
    * - Four-state reset simulation (Icarus)
      - ``scripts/reset_x.sh``
      - RTL: pass, 237 samples known, and final netlist: pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Scan shift through every chain
      - ``scripts/scan_shift.sh``
      - pass, 8 chains shifted at 10 ns on the final netlist
-     - ``signoff_e``
+     - ``signoff_h``
    * - Gate-level runs
      - sign-off check ``gatesim``: all twelve runs on the synthesized and the
        final netlist, from three random starts and all ones
      - 24 of 24 pass
-     - ``signoff_e``
+     - ``signoff_h``
    * - Line and branch coverage
      - sign-off check ``coverage``
      - 99.3% of lines (569 of 573), 99.0% of branches (194 of 196)
-     - ``signoff_e``
+     - ``signoff_h``
    * - Mutants
      - sign-off check ``mutants``
      - 30 of 30 caught (one set aside), 19 of 20 in control logic, one
        survivor (mutant 108)
-     - ``signoff_e``
+     - ``signoff_h``
    * - Vt mix, utilization and outline
      - ``scripts/own_checks.sh``
-     - pass: 18 SLVT cells (0.04%), 54.03% utilization, die 4.0000:1
-     - ``signoff_e``
+     - pass: 0 SLVT cells (one RVT, the rest LVT), 54.03% utilization, die
+       4.0000:1
+     - ``signoff_h``
    * - Clock tree of ``clk`` against our own targets
      - ``scripts/own_checks.sh``
-     - pass: 347.6 ps of insertion and 46.8 ps of skew at SS against 350
+     - pass: 343.3 ps of insertion and 42.6 ps of skew at SS against 350
        and 60 ps
-     - ``signoff_e``
+     - ``signoff_h``
    * - Change of ``scan_en`` between shift and capture
      - ``scripts/own_checks.sh`` (``scripts/scan_enable.sh``)
-     - pass: 10,846 of 10,846 test-enable pins timed, hold +38.0 ps at SS
-       and +28.9 ps at FF, setup over 5.3 ns
-     - ``signoff_e``
+     - pass: 10,847 of 10,847 test-enable pins timed, hold +32.9 ps at SS
+       and +23.8 ps at FF, setup over 5.2 ns
+     - ``signoff_h``
    * - Flat timing across a hierarchy
      - none, because the block is one flat macro and the sign-off timing
        check is already flat

@@ -268,8 +268,58 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`signoff_f`
+   * - mirror_drop
+     - ``c201999`` with ``optimize_mirroring`` taken out of ``detail_place.tcl`` and ``repair.tcl`` (the edits of ``f939bc5``), from the ``3_2_scan_stitch`` database of ``signoff_e``
+     - global routing; 1.08% more wire than ``signoff_e``
+     - +7.9 (global route estimate)
+     - 0 (estimate)
+     - +15.0 (FF, estimate)
+     - 0
+     - -
+     - 20,944
+     - :doc:`mirror_drop`
+   * - hold_guard_gr
+     - ``f939bc5``, from the ``4_1_cts`` database of ``mirror_drop``
+     - global routing; the same databases as ``signoff_h`` and ``signoff_i``
+     - +7.1 (global route estimate)
+     - 0 (estimate)
+     - +15.1 (FF, estimate)
+     - 0
+     - -
+     - 20,944
+     - :doc:`hold_margin`
+   * - eco_hold_trial
+     - ``eco.tcl`` of ``f939bc5`` in a scratch session on the ``5_3_fill`` database of ``signoff_e``
+     - ECO swaps only, not applied: 2 hold and 18 setup swaps
+     - +6.0 (ECO extraction)
+     - 0
+     - +10.2 (FF, ECO extraction)
+     - -
+     - -
+     - 20,944
+     - :doc:`hold_margin`
+   * - signoff_h
+     - ``f939bc5`` from an empty ``build/``, recorded and signed off again at ``b3f1754``
+     - whole sign-off, own checks, record, release
+     - +29.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_h`
+   * - signoff_i
+     - ``f939bc5`` from an empty ``build/`` in a second clone, signed off again at ``b3f1754``
+     - whole sign-off, own checks; the same databases as ``signoff_h`` at every stage
+     - +29.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_h`
    * - views_readback
-     - ``ec0bbe6`` (views of run ``signoff_e``)
+     - ``ec0bbe6`` (views of run ``signoff_e``), and the views of run ``signoff_h`` at ``b3f1754``
      - views written by ``make signoff`` and read back
      - -
      - -

@@ -17,6 +17,48 @@ The release build, run ``signoff_g`` (commit ``8c52e94`` from an empty
 time stamps. ``make -C flow read_views`` on that build took 1 min 36 s and
 printed the same 40 result lines as on ``signoff_e``.
 
+Release 1.2
+-----------
+
+The release 1.2 build, run ``signoff_h`` (commit ``f939bc5`` from an empty
+``build/``), wrote its views in the same ``make signoff``, and ``make -C flow
+read_views`` on them, in its clone at ``b3f1754``, took 2 min 14 s (beside a
+detailed routing on the same machine). The block's own timing from the
+delivered netlist, SPEF and SDC equals that build's sign-off: worst setup
+and hold of +29.09 ps and +24.35 ps at SS and +285.98 ps and +8.76 ps at
+FF. ``pdngen`` again put 81 vias onto ``VDD`` and 108 onto ``VSS``, and 97
+ports have no arcs. The mean register arrival that the top used was
+314.9 ps at SS and 193.8 ps at FF. Its table, as below for ``signoff_e``:
+
+================  =====  ==========  ==========  ================  ============
+Ports             Check  Block (ps)  Model (ps)  Model less block  Same, no OCV
+================  =====  ==========  ==========  ================  ============
+stream inputs     setup  55.7        110.9       38.8 to 55.3      4.9 to 6.8
+stream outputs    setup  209.2       190.5       -18.8 to -18.7    -2.9 to -2.8
+packer input      setup  271.1       319.2       48.1              4.8
+packer outputs    setup  185.3       166.6       -18.8 to -18.6    -2.9 to -2.7
+register inputs   setup  1,453.7     1,473.9     10.9 to 20.2      -0.6 to 1.1
+register outputs  setup  1,611.6     1,612.8     0.9 to 1.4        3.6 to 4.1
+scan inputs       setup  316.5       362.2       10.4 to 45.7      -0.6 to 6.1
+scan outputs      setup  256.3       237.5       -18.8 to 1.1      -2.9 to 3.8
+stream inputs     hold   26.9        51.2        24.3 to 26.4      2.3 to 2.9
+stream outputs    hold   53.3        47.9        -5.6 to 39.9      4.3 to 52.2
+packer input      hold   45.4        71.1        25.6              2.8
+packer outputs    hold   60.9        67.3        -4.6 to 134.7     5.4 to 152.0
+register inputs   hold   15.6        22.4        6.8 to 9.4        1.9 to 2.7
+register outputs  hold   46.5        46.0        -0.5 to 0.7       1.3 to 2.5
+scan inputs       hold   25.6        43.6        8.7 to 27.1       2.3 to 2.9
+scan outputs      hold   44.0        43.4        -3.4 to -0.6      1.2 to 8.7
+================  =====  ==========  ==========  ================  ============
+
+Without OCV the two agree within 10 ps on every input and within 5 ps on
+output setup, and the causes below are unchanged. The stream inputs'
+setup is +55.7 ps against +3.9 ps, because the ``node_ready`` path no
+longer carries a hold buffer (``runs/hold_margin.rst``). The rest of this
+record describes the views and the read-back of run ``signoff_e``; the
+files of ``signoff_h`` were not checked again one by one beyond what is
+said here.
+
 What the views hold
 -------------------
 

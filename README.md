@@ -2,92 +2,100 @@
 
 Tinikling-BHC (`bhc`) is the multi-return lidar beam hit collector of a sensor-simulation accelerator, built as a flat ASAP7 hard macro for 937.5 MHz. It takes box-test results and triangle hits from the intersection units at one of each per cycle, keeps the traversal stack of every sub-ray, sends the next node of each sub-ray back, keeps a sorted and merged list of up to eight hits for each beam in flight, and streams the first, strongest and last returns of every finished beam to the point-cloud packer.
 
-![Layout of run signoff_e](runs/signoff_e.png)
+![Layout of run signoff_h](runs/signoff_h.png)
 
-![Routed layout of run signoff_e with the power grid](runs/signoff_e_grid.png)
+![Routed layout of run signoff_h with the power grid](runs/signoff_h_grid.png)
 
-The pictures show the layout of release 1.1 (run `signoff_e`, flow of commit `ec0bbe6`, `BEAMS` = 8, which the clean build `signoff_g` of commit `8c52e94` repeated exactly): cells and signal routing above, and below the power grid (M5 and M6 straps, M7 supply pins, the SRAMs' macro grids) over the cell outlines. The specification is in [doc/specification.rst](doc/specification.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the runs in [runs/runs.rst](runs/runs.rst).
+The pictures show the layout of release 1.2 (run `signoff_h`, a clean build of commit `f939bc5`, `BEAMS` = 8, which the second clean build `signoff_i` repeated exactly): cells and signal routing above, and below the power grid (M5 and M6 straps, M7 supply pins, the SRAMs' macro grids) over the cell outlines. The specification is in [doc/specification.rst](doc/specification.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Every figure below comes from run `signoff_e`: the flow of commit `ec0bbe6` at `BEAMS` = 8 on 14 threads, judged by the whole sign-off run and our own checks, and recorded in `runs/signoff.csv` at commit `8c52e94`. Run `signoff_g`, one `make signoff` of `8c52e94` from an empty `build/`, built the same layout and gave the same figures (`runs/signoff_g.rst`).
+Every figure below comes from run `signoff_h`: one `make signoff` of commit `f939bc5` from an empty `build/` at `BEAMS` = 8 on 14 threads, judged by the whole sign-off run and our own checks, and recorded in `runs/signoff.csv` at commit `b3f1754`. Run `signoff_i`, a second clean build of the same flow in its own clone, built the same databases at every stage and gave the same figures (`runs/signoff_h.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 937.5 MHz, setup slack >= 0 | +3.9 ps, extracted, both modes | `signoff_e`, `ec0bbe6` |
-| Hold at FF, 8 ps uncertainty | >= 0 | +2.6 ps | `signoff_e`, `ec0bbe6` |
-| Register clock | 250 MHz | met, in the same setup figure | `signoff_e`, `ec0bbe6` |
-| Insertion rate, back-to-back same-beam stream | >= 1.0 hit per cycle | 240 hits in 240 cycles (1.0) | `signoff_e`, `ec0bbe6`, bench `test=workload` |
-| Box result to next-node request | <= 5 cycles | 4 cycles | `signoff_e`, `ec0bbe6`, bench `test=latency` |
-| Outline | 54% starting utilization, `die_area_um2` <= 21,258 | 289.44 x 72.36 um (20,944 um2, 264 rows), 54.0% at the start | `signoff_e`, `ec0bbe6` |
-| Size | about 48,000 placed cells, eight beams | 47,172 at `BEAMS` = 8 (2,092 of them hold buffers) | `signoff_e`, `ec0bbe6` |
+| Main clock at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 937.5 MHz, setup slack >= 0 | +29.1 ps, extracted, `func`; +397.8 ps in `shift` | `signoff_h`, `f939bc5` |
+| Hold at FF, 8 ps uncertainty | >= 0; the block's own margin >= 6 ps (goal `hold_slack_ns`) | +8.8 ps, both modes | `signoff_h`, `f939bc5` |
+| Register clock | 250 MHz | met, in the same setup figure | `signoff_h`, `f939bc5` |
+| Insertion rate, back-to-back same-beam stream | >= 1.0 hit per cycle | 240 hits in 240 cycles (1.0) | `signoff_h`, `f939bc5`, bench `test=workload` |
+| Box result to next-node request | <= 5 cycles | 4 cycles | `signoff_h`, `f939bc5`, bench `test=latency` |
+| Outline | 54% starting utilization, `die_area_um2` <= 21,258 | 289.44 x 72.36 um (20,944 um2, 264 rows), 54.0% at the start | `signoff_h`, `f939bc5` |
+| Size | about 48,000 placed cells, eight beams | 47,185 at `BEAMS` = 8 (2,084 of them hold buffers) | `signoff_h`, `f939bc5` |
 | SRAM macros | six | eight (four stack banks, four halves of the two output banks) | `place_r90` |
-| SLVT share | <= 25% of cells | 0.04% (18 cells) | `signoff_e`, `ec0bbe6` |
-| Clock-pin slew at TT | <= 60 ps | 51.3 ps | `signoff_e`, `ec0bbe6` |
-| Port-register skew at SS | <= 53.3 ps | 21.2 ps | `signoff_e`, `ec0bbe6` |
-| Electrical slew, `scan_en` repaired | <= 320 ps | 254.5 ps at SS | `signoff_e`, `ec0bbe6` |
-| Clock tree of `clk` at SS (our targets) | insertion <= 350 ps, skew <= 60 ps | 347.6 ps, 46.8 ps | `signoff_e`, `ec0bbe6` |
-| `scan_en` from shift to capture (our check) | setup and hold >= 0 at every test-enable pin | 10,846 of 10,846 pins, hold +28.9 ps at FF | `signoff_e`, `ec0bbe6` |
-| Power at the sustained workload | (sizes the chip's grid) | 60.99 mW | `signoff_e`, `ec0bbe6` |
-| Static IR drop | <= 2% per rail | VDD 7.94 mV (1.13%), VSS 11.35 mV (1.62%) | `signoff_e`, `ec0bbe6` |
-| Signal layers | M1 to M7, nothing on M8 and M9 | routed on M2 to M7, supply pins on M7 | `signoff_e`, `ec0bbe6` |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on the 47 windows of 232 that the sign-off command samples) | `signoff_e`, `ec0bbe6` |
+| SLVT share | <= 25% of cells | 0 cells (one cell is RVT, the rest LVT) | `signoff_h`, `f939bc5` |
+| Clock-pin slew at TT | <= 60 ps | 43.8 ps | `signoff_h`, `f939bc5` |
+| Port-register skew at SS | <= 53.3 ps | 18.3 ps | `signoff_h`, `f939bc5` |
+| Electrical slew, `scan_en` repaired | <= 320 ps | 226.6 ps at SS | `signoff_h`, `f939bc5` |
+| Clock tree of `clk` at SS (our targets) | insertion <= 350 ps, skew <= 60 ps | 343.3 ps, 42.6 ps | `signoff_h`, `f939bc5` |
+| `scan_en` from shift to capture (our check) | setup and hold >= 0 at every test-enable pin | 10,847 of 10,847 pins, hold +23.8 ps at FF | `signoff_h`, `f939bc5` |
+| Power at the sustained workload | (sizes the chip's grid) | 60.98 mW | `signoff_h`, `f939bc5` |
+| Static IR drop | <= 2% per rail | VDD 7.94 mV (1.13%), VSS 11.35 mV (1.62%) | `signoff_h`, `f939bc5` |
+| Signal layers | M1 to M7, nothing on M8 and M9 | routed on M2 to M7, supply pins on M7 | `signoff_h`, `f939bc5` |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on the 47 windows of 232 that the sign-off command samples) | `signoff_h`, `f939bc5` |
 
-Power at TT, in mW: clock 5.44, sequential 5.27, combinational 4.53, SRAMs 45.75 (of 60.99; internal 40.08, switching 5.41, leakage 1.11, and the SRAM estimates on top). The SRAM parts rest on the specification's estimates (1.5 mW for each 128x64 stack bank, 2.1 mW for each 256x64 output half), so the total and the IR drop are estimates.
+Power at TT, in mW: clock 5.45, sequential 5.27, combinational 4.52, SRAMs 45.75 (of 60.98; internal 40.09, switching 5.39, leakage 1.11, and the SRAM estimates on top). The SRAM parts rest on the specification's estimates (1.5 mW for each 128x64 stack bank, 2.1 mW for each 256x64 output half), so the total and the IR drop are estimates.
 
-## Changes from release 1.0
+## Changes from release 1.1
 
-- `BEAMS` is 8, the planned eight beams in flight, because the balanced clock tree left release 1.0 at 42,830 placed cells, 10.8% under the size target (`runs/size_beams.rst`). The function is unchanged, and all twelve bench runs, coverage and mutants pass at eight beams.
-- The outline follows the floorplan rule at the first synthesis at eight beams: 264 rows, a die of 289.44 x 72.36 um.
-- The clock tree splits clock gates whose flops spread over more than 80 um and takes out delay buffers that overshoot the balancing target (`runs/clock_tree_balance.rst`), which kept the insertion under 350 ps with 10% more sinks.
-- The ECO stage reads the parasitics before the constraints, as sign-off does, and swaps cells up to a 5 ps setup margin (`runs/signoff_e.rst`). 18 cells are SLVT.
-- A new own check, `scan_enable`, times `scan_en` between shift and capture on the final layout.
-- The thread count of the build of record (14) is part of the flow settings.
-- Each build record now has a picture with the power grid and the worst paths at SS and FF (`make record-extras RUN=...`).
+- The flow repeats exactly. OpenROAD's `optimize_mirroring`, whose visiting order changed from run to run and gave release 1.1 a second layout (`runs/signoff_f.rst`), is no longer run in detailed placement or after the tree. It cost 1.1% of global-route wire length, with no overflow (`runs/mirror_drop.rst`). Two clean builds gave the same databases at every stage (`runs/signoff_h.rst`).
+- The block keeps 6 ps of hold at FF after extraction as its own margin for chip-level timing, a goal in `signoff/bhc.toml` derived in the specification. The ECO stage swaps cells up to 7 ps of hold on its extraction (`HOLD_GOAL`); in this build one inverter went to RVT. Hold is +8.8 ps against +2.6 ps, with no hold buffer added: 2,084 hold buffers against 2,092, 47,185 placed cells against 47,172, 8.6 um2 more cell area and 0.01 mW less power (`runs/hold_margin.rst`).
+- Hold repair keeps its delay off the nets of input paths with less than 100 ps of setup slack (`INPUT_SETUP_GUARD`), so the branches of `node_ready` that reach the dispatcher's request flags carry no hold buffer. That path went from +3.9 ps to +55.7 ps, and setup from +3.9 ps to +29.1 ps, now on a path inside the insert-merge engine. The ECO stage needed no SLVT cell.
+- Scan hops, which held the worst hold slack of release 1.1, are held to the goal by the ECO stage on the same parasitics that sign-off reads, by swapping the launching flop to RVT. In this build the worst scan hop has +11.9 ps and needed no swap (`runs/hold_margin.rst`).
 
 ## State
 
-Run `signoff_e` passed every check of the sign-off command and all six of our own checks. Its sign-off run with `--record`, beside the locked limits, gave:
+Run `signoff_h`, one `make signoff` of commit `f939bc5` from an empty `build/`, in a clone beside the locked limits, passed every check except `record`, which compared it with release 1.1's figures (setup +29.1 ps against +3.9 ps, beyond the 21.3 ps allowed). `signoff run --record` on that build gave:
 
 ```
 SIGNOFF PASS bhc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-`signoff/pending` is empty. Run `signoff_g`, one `make signoff` of commit `8c52e94` (which holds that record) from an empty `build/`, in a clone beside the locked limits, gave:
+and the record is committed at `b3f1754`. At that commit, `make signoff` in both clones, that of `signoff_h` and that of the second clean build `signoff_i`, redid no flow stage and gave:
 
 ```
 SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-and all six of our own checks passed. It built the same layout as `signoff_e` (the same databases, netlist and DEF, and the same GDS geometry), so every figure of the record repeated exactly (`runs/signoff_g.rst`). An earlier clean build of the same commit, run `signoff_f`, did not finish, but it had already left that layout: OpenROAD's mirroring step after the repair that follows the tree mirrored one flop more, because the order in which it visits cells can change from run to run when earlier steps of the same process ran on several threads (`runs/signoff_f.rst`). So a clean build lands on one of at least two layouts, and only the one of `signoff_e` and `signoff_g` has been through sign-off.
+in each, and all six of our own checks passed in each. Every stage's database from synthesis to `6_final.odb`, the DEF, the netlists and the GDS geometry of the two builds are the same, so every figure above is that of both builds (`runs/signoff_h.rst`). `signoff run --release` on `signoff_h`'s build gave the same line.
+
+`signoff/pending` is empty.
 
 What stays open or rests on estimates:
 
-- Setup at SS is +3.9 ps and hold at FF +2.6 ps. The worst setup path is the input of `node_ready` to the dispatcher's request flags, whose clock arrives 63 ps before the mean that the input budget counts from. Flat timing at the chip level may read hold a few picoseconds worse, so the integration notes ask for a flat hold check there.
+- The two release builds began from an empty `build/` at `f939bc5`, the commit before the record, and were signed off at `b3f1754` on the same folders: `b3f1754` changes only `runs/signoff.csv`, which no flow stage reads, so `make signoff` there redid only the sign-off run. No build started from an empty `build/` at `b3f1754` itself.
+- Setup at SS is +29.1 ps and hold at FF +8.8 ps, 2.8 ps above the block's own hold goal. The tree's insertion is 343.3 ps against 350.
 - The SRAMs are abstracts with typical timing only, so every path through them, their power and the IR drop are estimates.
 - No Liberty model of the shift mode is provided. The integration notes say how scan is timed at the top.
-- The flow does not repeat exactly at a fixed thread count, for the mirroring reason above. Taking the mirroring out of `repair.tcl` and `detail_place.tcl` should remove this cause; it was not tried, because it changes the layout and needs a new record.
+- Three bits of `box_data` still carry two hold buffers each on input paths with 88 to 100 ps of setup slack; the guard reads each repair stage's estimate, where those paths had more than 100 ps.
 - DRC ran on the windows that the sign-off command samples on a die of this size. The flow is one flat level, so there is no timing across a hierarchy to check.
 
 ## Threads
 
-`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly. Even at 14 threads a build can differ from the release in one flop's orientation after the repair that follows the tree, and in the routing built on it (`runs/signoff_f.rst`); of two clean builds of `8c52e94`, `signoff_g` gave the release layout exactly and `signoff_f` did not (it did not finish). `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
+`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly. At 14 threads the build repeats: the two clean builds `signoff_h` and `signoff_i`, each in its own clone and build folder, gave the same databases byte for byte from synthesis to `6_final.odb`, the same DEF, netlists and ECO swaps, and the same GDS geometry, while their detailed routing ran side by side and one of them was paused for an hour (`runs/signoff_h.rst`). Release 1.1's flow did not repeat, because of the mirroring step that the flow no longer runs (`runs/signoff_f.rst`). `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
 
 ## Hand-off views
 
-`make -C flow views`, which `make final` and `make signoff` reach, writes into `build/flow/views`: the GDS, the LEF abstract (pins where the layout has them, supply pins on M7, M8 and M9 free), the netlist with and without the physical-only cells, the SPEF (the kit has one extraction corner, which serves SS and FF), the SDC of both modes and Liberty models of the `func` mode at SS and FF. `make -C flow read_views` reads them back in a one-instance top (`runs/views_readback.rst`, on run `signoff_e`). Paths through the SRAMs rest on typical-only views and are estimates. `doc/integration.rst` has the pin map, supplies, clocks, port timing, resets, scan and what rests on estimates.
+`make -C flow views`, which `make final` and `make signoff` reach, writes into `build/flow/views`: the GDS, the LEF abstract (pins where the layout has them, supply pins on M7, M8 and M9 free), the netlist with and without the physical-only cells, the SPEF (the kit has one extraction corner, which serves SS and FF), the SDC of both modes and Liberty models of the `func` mode at SS and FF. `make -C flow read_views` reads them back in a one-instance top (`runs/views_readback.rst`, on run `signoff_h`). Paths through the SRAMs rest on typical-only views and are estimates. `doc/integration.rst` has the pin map, supplies, clocks, port timing, resets, scan and what rests on estimates.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of run `signoff_g`: one `make signoff` of commit `8c52e94` (which holds the record) from an empty `build/`, at `BEAMS` = 8 on a die of 289.44 x 72.36 um. Its layout is that of run `signoff_e` (flow of commit `ec0bbe6`), whose figures the record holds. `signoff run signoff/bhc.toml --release` on that build, in the same clone beside the locked limits, gave:
+Release 1.2 is the build of run `signoff_h`: one `make signoff` of commit `f939bc5` from an empty `build/`, signed off at commit `b3f1754` (which holds its record), at `BEAMS` = 8 on a die of 289.44 x 72.36 um. `signoff run signoff/bhc.toml --release` on that build, in the same clone beside the locked limits, gave:
 
 ```
 SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The same command on the build of `signoff_e`, in a checkout of commit `e8a3ab7`, had given the same line.
+Its views, in `build/flow/views`, are `bhc.gds`, `bhc.lef`, `bhc.v`, `bhc_physical.v`, `bhc.spef`, `bhc_func.sdc`, `bhc_shift.sdc`, `bhc_slow.lib` and `bhc_fast.lib`. They are rebuilt from this repository by `make signoff` (or `make final`) and are not committed. Setup is +29.1 ps at SS and hold +8.8 ps at FF. Power at the sustained workload is 60.98 mW at TT, and the static drop is 1.13% on `VDD` and 1.62% on `VSS`, both resting on the SRAM estimates.
 
-Its views, in `build/flow/views`, are `bhc.gds`, `bhc.lef`, `bhc.v`, `bhc_physical.v`, `bhc.spef`, `bhc_func.sdc`, `bhc_shift.sdc`, `bhc_slow.lib` and `bhc_fast.lib`. They are rebuilt from this repository by `make signoff` (or `make final`) and are not committed. Power at the sustained workload is 60.99 mW at TT, and the static drop is 1.13% on `VDD` and 1.62% on `VSS`, both resting on the SRAM estimates.
+## Release 1.1
+
+Release 1.1 is the build of run `signoff_g`: one `make signoff` of commit `8c52e94` (which holds the record of run `signoff_e`) from an empty `build/`, at `BEAMS` = 8 on the same die, with 47,172 placed cells, setup +3.9 ps at SS, hold +2.6 ps at FF and 60.99 mW. `signoff run signoff/bhc.toml --release` on that build gave:
+
+```
+SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+Its flow can also land on a second layout, which was never signed off (`runs/signoff_f.rst`). It stays buildable from its commit, and `runs/signoff_e.rst` and `runs/signoff_g.rst` keep its record.
 
 ## Release 1.0
 
