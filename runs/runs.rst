@@ -298,6 +298,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`hold_margin`
+   * - guard_trial
+     - ``repair.tcl`` and ``repair_hold.tcl`` as committed in ``f939bc5``, in a scratch session on the ``4_1_cts`` database of ``signoff_e``
+     - repair after the tree; the first two tries stopped on script errors in ``repair_hold.tcl`` (STA-2204, a port's net), fixed before the commit; the third held out 27 nets and gave 46,938 cells and 1,991 hold buffers, as ``signoff_e``
+     - 0.0 (placement estimate)
+     - 0
+     - 0.0 (FF, estimate)
+     - -
+     - -
+     - 20,944
+     - :doc:`hold_margin`
    * - signoff_h
      - ``f939bc5`` from an empty ``build/``, recorded and signed off again at ``b3f1754``
      - whole sign-off, own checks, record, release
