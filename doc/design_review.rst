@@ -227,3 +227,139 @@ six. A review of that change found the cases below.
        freeze.
      - Run record ``rec_ready``, all bench runs on the RTL, and the
        gate-level runs (24 of 24) and equivalence of run ``signoff_a``.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds the intensity floor (``INTENSITY_FLOOR``). The change was
+reviewed before the RTL patch was written, by a reviewer who had no part in
+it and was given only the requirements, the specification and the change.
+Rows F1 to F8 are its findings, each shown with a failing case. The switch
+edge, a full list, the protocol-error cases and the worked example held.
+Row F9 is the one change that the floor needed in an existing bench run.
+The new bench runs are ``test=floor`` (seed 13), ``test=floor_split`` (seeds
+14 and 16) and ``test=floor_reset`` (seed 15), and the model unit tests are
+those of the patched model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 30 30 25
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - Moderate
+     - Floor 50, and a box result of kind 3 and a legal hit of intensity 10
+       for an active slot accepted on one edge. The floor rule called the
+       hit "discarded", and the register map counted discarded box results
+       and hits in ``PROTOCOL_ERRORS``, two in one cycle as 2. Read
+       literally, the counter rose by 2 instead of 1, and by one for every
+       hit below the floor.
+     - A hit below the floor is "removed by the floor". ``PROTOCOL_ERRORS``
+       counts box results and hits discarded as protocol errors, and a
+       removed hit sets no flag and moves no counter.
+     - Bench run ``test=floor``, which reads the counters and flags after
+       every group and after hits below the floor for free, missing and
+       finished slots. Model unit test
+       ``test_floor_protocol_error_whatever_the_intensity``.
+   * - F2
+     - Moderate
+     - Floor 100, and a write of 200 cut by ``rst_n`` while ``cfg_req``
+       stays 1. The reset sets the floor to 0, and the write is performed
+       again only some cycles after the reset. A hit of intensity 60 of a
+       new beam in that gap is kept, although the change gave only 100 or
+       200 as its floor.
+     - The interface states that ``rst_n`` sets the floor to 0, that the cut
+       write is performed after the reset, and that hits accepted before it
+       are judged against 0.
+     - Bench run ``test=floor_reset``, which cuts a floor write by ``rst_n``
+       in each ``reg_clk`` cycle of the access and checks the value read
+       back, and runs traffic under floor 0 after ``rst_n`` alone. It sends
+       no hits inside the gap itself.
+   * - F3
+     - Moderate
+     - Slot 0 with all sub-rays finished and a leaf sum of 3, floor 50, and
+       a hit of intensity 40 followed by no hit for five edges. Had
+       ``loop_drop`` been loaded only with the loop's gated registers, it
+       would have stayed 1, and ``drop_accept`` would have counted the hit
+       three times and finished the beam early with an empty list.
+     - ``loop_drop`` is loaded on every ``clk`` edge and cleared by the
+       ``clk`` domain's reset, like ``loop_valid`` (specification, hit
+       path).
+     - Bench run ``test=floor``, which runs every group a second time with
+       its hits sent only after all eight sub-rays have finished, and sends
+       a hit below the floor 1 to 16 cycles after the last hit of its beam. Model unit test
+       ``test_floor_discarded_hit_completes_beam``.
+   * - F4
+     - Moderate
+     - K1 for beam 1, D for beam 2 below the floor and K2 for beam 2,
+       accepted on three edges in a row. A bypass select formed from
+       ``fetch_valid`` would give K2 the working register, which holds beam
+       1's list.
+     - Both bypass selects are formed from ``loop_accept``, which uses
+       ``loop_valid``, so a bypass follows only a kept hit of the same beam.
+       The specification's hit path says so.
+     - Bench runs ``test=floor`` and ``test=floor_split``, whose beams in
+       flight interleave hits below and above the floor, with every record
+       checked against the model. No directed case forces this sequence.
+   * - F5
+     - Moderate
+     - Slot 0 with all sub-rays finished and a leaf sum of 1, floor 50, and
+       one hit of intensity 10. A hit count behind a clock gate enabled by
+       ``loop_accept`` would get no edge, so the beam would never finish and
+       the slot would never be freed.
+     - The slot hit counts, finished flags and ``hit_error`` are on the free
+       clock, so no gate enable needed ``drop_accept``. The ECO's register
+       list names them.
+     - Bench run ``test=floor``, whose floor-4095 group has beams with every
+       hit below the floor. Model unit test
+       ``test_floor_maximum_keeps_only_saturated_hits``. Equivalence of the
+       patched RTL and the ECO netlist in the ECO's sign-off.
+   * - F6
+     - Minor
+     - A floor write cut by ``reg_rst_n`` could take effect with no
+       ``cfg_ack`` to bound it, so the bench could not tell from which hit
+       on the value read back applied.
+     - The interface states that such a write takes effect whole or not at
+       all, and if it does, before ``reg_rst_n`` rises.
+     - Bench run ``test=floor_reset``, which cuts a floor write by
+       ``reg_rst_n`` in each ``reg_clk`` cycle of the access and accepts only
+       the old or the new value, and reads the floor in the first
+       ``reg_clk`` cycle after each ``reg_rst_n`` pulse in traffic.
+   * - F7
+     - Minor
+     - An entry of intensity 30 listed under floor 0, and the floor then set
+       to 50 before the beam ends in mode 0. The field text "lowest
+       intensity that is kept" suggested that the entry is filtered, but the
+       record reports it.
+     - The register map describes the field as the lowest intensity of an
+       arriving hit that reaches the list, and the interface states that
+       entries already in a list are kept and reported.
+     - Bench run ``test=floor_split``, whose records are checked against the
+       model for every switch point of each floor write, with entries listed
+       under a lower floor kept.
+   * - F8
+     - Minor
+     - The change left out what an ECO needs: patches applied to a copy, its
+       own sign-off configuration, the chain position and hold repair of the
+       new scan flops, the limit of 48 flops per gate copy, the crossing of
+       the new register and the new tests.
+     - The ECO stage (``flow/eco``) and its sign-off configuration
+       (``signoff/bhc_eco.toml``) cover it, with the RTL, model and test
+       changes as patches in ``eco/`` applied to a copy (specification,
+       release 1.3 ECO). The floor is loaded from the staged write data in
+       the ``clk`` domain, so it adds no crossing.
+     - The ECO's sign-off in ``make signoff``, and the three floor runs.
+   * - F9
+     - Minor
+     - Bench run ``test=errors`` wrote all ones to 0x07 as an unlisted
+       register and expected 0 back, which fails once 0x07 holds
+       ``INTENSITY_FLOOR``.
+     - The patched bench uses 0x08 for that check. It is the only change to
+       an existing run.
+     - Bench run ``test=errors`` (seed 7) on the patched RTL, and
+       ``test=floor``, which checks the unlisted addresses one bit away from
+       0x07.

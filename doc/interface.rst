@@ -139,19 +139,19 @@ Next-node request (``node_data``, 64 bits)
 Return record (``rec_data``, 128 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ===========  ====================================================
-127:112    tag          beam tag from the beam start
+=========  ===================  ============================================
+127:112    tag                  beam tag from the beam start
 111        reserved
-110        has_first    the first return is present
-109        has_strong   the strongest return is present
-108        has_last     the last return is present
+110        has_first            the first return is present
+109        has_strong           the strongest return is present
+108        has_last             the last return is present
 107:84     first range
 83:72      first intensity
 71:48      strongest range
 47:36      strongest intensity
 35:12      last range
 11:0       last intensity
-=========  ===========  ====================================================
+=========  ===================  ============================================
 
 A return that is not present has its range and intensity fields at 0.
 
@@ -178,8 +178,9 @@ The block owns ``BEAMS`` slots. A slot is free, active or closing.
 5. The beam is finished when every one of its eight sub-rays is finished and
    the number of its hits that have passed the insert-merge step equals the
    sum of the counts of its leaf-closed results (both counted modulo 2^16).
-   The block then writes one return record and sends one slot-free request
-   for the slot.
+   From release 1.3 a hit removed by the intensity floor counts as one that
+   has passed the insert-merge step. The block then writes one return record
+   and sends one slot-free request for the slot.
 
 Traversal of one sub-ray
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +248,36 @@ Example, window 0: a full list at 10, 20, ... 80 m and a hit at 95 m give
 Hits of one beam are applied in the order in which they are accepted at
 ``hit_data``. Hits of different beams are independent.
 
+Intensity floor
+~~~~~~~~~~~~~~~
+
+From release 1.3 the register ``INTENSITY_FLOOR`` sets the lowest intensity
+of a hit that reaches the list. A hit is accepted at ``hit_data`` as before,
+and ``hit_ready`` does not change. A hit whose intensity is below the floor
+(``i < INTENSITY_FLOOR``, unsigned) is then removed by the floor. It neither
+merges nor is inserted, so the list does not change. A hit whose intensity
+equals the floor is kept.
+
+A hit removed by the floor sets no flag and moves no counter. In particular
+it is not counted in ``HITS_DROPPED``, because no entry leaves the list. It
+still counts towards the beam's hit total for completion (rule 5 of the beam
+protocol), because the intersection units counted it in a leaf-closed result.
+A hit that is a protocol error is discarded and counted as one whatever its
+intensity, and the floor plays no part in it.
+
+The floor is applied to each hit as it is accepted. Entries that are already
+in a list stay there and are reported, even when a later write raises the
+floor above their intensity. With the floor at 0, its reset value, no hit is
+removed and the block behaves as in release 1.2.
+
+Example, window 0.5 m (``0x4000``): a beam's list holds 10 m with intensity
+100 and 20 m with intensity 200. A hit at 10.2 m with intensity 40 lies
+within the window of the first entry, so with the floor at 0 it merges, and
+the entry becomes 10 m with intensity 140. With ``INTENSITY_FLOOR`` at 50 the
+hit is removed by the floor instead. The list stays at 10 m with intensity
+100 and 20 m with intensity 200, ``HITS_DROPPED`` does not move, and the hit
+still counts towards the beam's hit total.
+
 Return record
 ~~~~~~~~~~~~~
 
@@ -291,28 +322,35 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses on ``cfg_addr``. A read of an unlisted address
-returns 0 and a write to it, or to a read-only register, is ignored. All
-registers are in the ``clk`` domain and are reset by ``rst_n`` only.
+returns 0 and a write to it, or to a read-only register, is ignored. From
+release 1.3 address 0x07 holds ``INTENSITY_FLOOR``, so the unlisted addresses
+are 0x08 to 0x3F, where up to release 1.2 they began at 0x07. All registers
+are in the ``clk`` domain and are reset by ``rst_n`` only.
 
-=======  ================  ====  ==========  ===================================
-Address  Name              Type  Reset       Fields
-=======  ================  ====  ==========  ===================================
-0x00     ``WINDOW``        RW    0x00004000  23:0 range-gate window (0.5 m)
-0x01     ``MODE``          RW    0x00000003  1:0 return mode
-0x02     ``FLAGS``         W1C   0x00000000  0 stack overflow, 1 box protocol
-                                             error, 2 hit protocol error
-0x03     ``STATUS``        RO    see text    11:0 slot busy (active or
-                                             closing), 27:24 ``BEAMS``
-0x04     ``BEAMS_DONE``    RO    0           count of return records written
-0x05     ``HITS_DROPPED``  RO    0           count of entries dropped from a
-                                             full list
-0x06     ``PROTOCOL_ERRORS`` RO  0           count of discarded box results
-                                             and hits
-=======  ================  ====  ==========  ===================================
+=======  ===================  ====  ==========  ===================================
+Address  Name                 Type  Reset       Fields
+=======  ===================  ====  ==========  ===================================
+0x00     ``WINDOW``           RW    0x00004000  23:0 range-gate window (0.5 m)
+0x01     ``MODE``             RW    0x00000003  1:0 return mode
+0x02     ``FLAGS``            W1C   0x00000000  0 stack overflow, 1 box protocol
+                                                error, 2 hit protocol error
+0x03     ``STATUS``           RO    see text    11:0 slot busy (active or
+                                                closing), 27:24 ``BEAMS``
+0x04     ``BEAMS_DONE``       RO    0           count of return records written
+0x05     ``HITS_DROPPED``     RO    0           count of entries dropped from a
+                                                full list
+0x06     ``PROTOCOL_ERRORS``  RO    0           count of box results and hits
+                                                discarded as protocol errors
+0x07     ``INTENSITY_FLOOR``  RW    0x00000000  11:0 lowest intensity of an
+                                                arriving hit that reaches the
+                                                list (from release 1.3, see
+                                                `Intensity floor`_)
+=======  ===================  ====  ==========  ===================================
 
-Bits outside the listed fields read 0. Writing a 1 to a ``FLAGS`` bit clears it. A flag set in the same cycle as the
-clear stays set. The counters are 32 bits and wrap. A box result and a hit
-discarded in the same cycle count 2.
+Bits outside the listed fields read 0. Writing a 1 to a ``FLAGS`` bit clears
+it. A flag set in the same cycle as the clear stays set. The counters are 32
+bits and wrap. A box result and a hit discarded as protocol errors in the
+same cycle count 2.
 
 Configuration changes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,6 +360,18 @@ accepted, so a write never splits a beam. A beam whose start is accepted
 before ``cfg_req`` rises for a write uses the old value. A beam whose start
 is accepted after ``cfg_ack`` rises uses the new value. A beam started in
 between may use either.
+
+From release 1.3 ``INTENSITY_FLOOR`` is applied to each hit instead. A write
+is performed on one rising edge of ``clk`` after ``cfg_req`` rises and before
+``cfg_ack`` rises. Hits accepted at that edge or later are judged against
+the new floor, and hits accepted earlier against the old one. A hit accepted
+before ``cfg_req`` rises therefore uses the old floor, and a hit accepted
+after ``cfg_ack`` rises uses the new one. A hit accepted in between may use
+either, but there is a single switch point in acceptance order, so once a
+hit has used the new floor every later hit does too. Unlike a write of
+``WINDOW`` or ``MODE``, a write of the floor during traffic can split a beam,
+whose earlier hits are then judged against the old floor and its later hits
+against the new one.
 
 Resets
 ------
@@ -357,6 +407,12 @@ A register access in progress is aborted. ``cfg_ack`` is 0 from the third
 ``reg_clk`` edge after ``rst_n`` falls until the domain is out of reset. An
 access whose ``cfg_req`` is still 1 after that is performed then.
 
+From release 1.3 ``rst_n`` also sets ``INTENSITY_FLOOR`` to 0. A write of the
+floor that was aborted by ``rst_n`` and whose ``cfg_req`` is still 1 is
+performed after the reset, as above. Hits accepted between the end of the
+reset and the edge at which that write is performed are judged against a
+floor of 0.
+
 ``reg_rst_n`` (the ``reg_clk`` domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -366,6 +422,12 @@ not affected. ``cfg_ack`` and ``cfg_rdata`` are 0 from the first ``reg_clk``
 edge in reset. A write that was in progress either takes effect whole or not
 at all, and no partial value is ever seen. A request raised at any time
 after ``reg_rst_n`` rises is performed once both domains are out of reset.
+
+From release 1.3 this includes ``INTENSITY_FLOOR``, which ``reg_rst_n`` keeps.
+A write of the floor that is cut by ``reg_rst_n`` takes effect whole or not
+at all, and if it takes effect, it does so on an edge before ``reg_rst_n``
+rises. Hits accepted after ``reg_rst_n`` rises are therefore judged against
+the value that a read returns afterwards.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -156,25 +156,56 @@ gate bounds are computed and its beam's list is prefetched from the list
 store together with the bounds of every entry. Cycle 3 is the insert-merge
 loop, which works on a working list register that carries each entry's
 bounds. The window adders and the beam multiplexer therefore stay outside
-the loop. If the next hit is for the same beam the loop takes the working
-register, otherwise the prefetched list. A hit two places behind always
-finds the store up to date, because the store is written in the same edge
-as the working register.
+the loop. If the hit ahead is for the same beam and was kept, the working
+register takes the loop's result, otherwise the prefetched list. A hit two
+places behind always finds the store up to date, because the store is
+written in the same edge as the working register.
 
 In the loop the new range is compared with the bounds and the ranges of all
 eight entries in parallel, the saturated intensity sums of all eight are
 formed in parallel, and one-hot selects choose the entry to merge into or
 the place to insert. The loop has no multicycle path or other exception.
 
+From release 1.3 the hit path also applies the intensity floor. The 12-bit
+register ``intensity_floor`` in ``bhc_regs`` is written on the same commit
+edge as ``WINDOW`` and ``MODE`` and goes straight to the merge engine. As a
+hit enters the fetch stage of cycle 2, the flop ``fetch_keep`` takes the
+compare of its intensity with the floor (``hit_in_intensity >=
+intensity_floor``). At the bounds stage ``loop_valid`` is loaded with
+``fetch_valid & fetch_keep``, and a new flop ``loop_drop`` with
+``fetch_valid & ~fetch_keep``. Like ``loop_valid``, ``loop_drop`` is loaded
+on every ``clk`` edge and cleared by the ``clk`` domain's reset, so it marks a
+removed hit for one cycle only. A removed hit leaves ``loop_accept`` at 0, so
+the list store is not written and ``HITS_DROPPED`` does not move. Both
+bypass selects (``fetch_bypass`` and ``bounds_bypass``) are formed from
+``loop_accept``, so a bypass is taken only behind a kept hit of the same
+beam. A second term, ``drop_accept``, is ``loop_drop`` with the same slot
+tests as ``loop_accept`` (slot legal, active and not finished). It counts the
+removed hit into its slot's hit count, and a removed hit that fails these
+tests raises the hit protocol error, as a kept hit does. The slot hit
+counts, finished flags and ``hit_error`` are on the free clock, so no clock
+gate's enable changes. A hit accepted at edge A stays in the ingress
+register until edge A+1, at which ``fetch_keep`` samples the compare. The
+hit therefore sees a new floor exactly when the floor register took it at A
+or earlier, which gives the switch edge that :doc:`interface` states.
+
+The compare is a 12-bit comparison between two registers, the hit's ingress
+register and the floor register, with a full cycle at SS (about 985 ps, see
+`Sizes and margins`_). The register block stands at the west edge, away from
+the merge engine, and the cycle leaves room for that wire. ``loop_valid`` and
+``loop_drop`` each take one more gate in cycle 2, and the one-cycle
+insert-merge loop is unchanged.
+
 Beam completion and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot is free, active or closing. A beam is finished when all eight
 sub-rays are finished and the number of hits that have left the loop equals
-the sum of its leaf counts. The slot then turns closing, so completion
-fires once, and the classifier reads the final list. Once the record is
-written to the output bank, the slot's list and counts are cleared and the
-dispatcher sends the slot-free request.
+the sum of its leaf counts. From release 1.3 a hit removed by the intensity
+floor counts too, through ``drop_accept``, although it writes nothing. The
+slot then turns closing, so completion fires once, and the classifier reads
+the final list. Once the record is written to the output bank, the slot's
+list and counts are cleared and the dispatcher sends the slot-free request.
 
 Records are written into one 256x128 single-port bank while the other is
 read towards the packer. Each bank is two fakeram_256x64 macros side by
@@ -343,6 +374,28 @@ review row B4 and ``runs/rec_ready.rst`` as its reason. ``BEAMS`` went from 7
 to 8 (commit ``3a674ce``) because the balanced clock tree left 42,830 placed
 cells at 7, 10.8% under the size target, and ``runs/size_beams.rst`` gives
 the counts.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the intensity floor (:doc:`interface`, section "Intensity
+floor"). It goes into the block as a functional ECO on the routed layout of
+release 1.2. The frozen RTL, model, testbench and case generator stay as
+they are, so that ``make`` still rebuilds release 1.2. The changes to them
+are patches in ``eco/`` (``rtl.patch``, ``model.patch``, ``testbench.patch``
+and ``cases.patch``), which the Makefile applies to a copy under
+``build/eco/src``. The ECO stage in ``flow/eco`` adds the new and changed
+register cones to the routed database of release 1.2, and
+``signoff/bhc_eco.toml`` signs the result off against the same limits. The
+change adds 14 scan flops (``intensity_floor``, ``fetch_keep`` and
+``loop_drop``) and changes the cones of ``loop_valid``, ``hit_error``, the
+slot hit counts and finished flags and the read-back register. The size
+bound of the ECO is derived below.
+
+ECO size
+~~~~~~~~
+
+TO BE FILLED
 
 Verification
 ------------
