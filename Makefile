@@ -7,9 +7,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_RESULTS := build/flow/results
 
 .PHONY: ci test model-test bench elaborate function early place check-floorplan model model-planted own-checks own-checks-planted final signoff clean
+.PHONY: eco-source eco-function eco eco-signoff
 
 # CI: everything that runs on every landing
-ci: model-test elaborate function place check-floorplan early
+ci: model-test elaborate function eco-function place check-floorplan early
 
 test: ci
 
@@ -39,6 +40,21 @@ elaborate:
 function:
 	signoff run signoff/bhc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
+# Release 1.3 is an ECO on release 1.2. Its RTL, model, testbench and case generator are the
+# frozen files with the patches in eco/ applied, in a copy under build/eco/src.
+ECO_SOURCE := build/eco/src
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in eco/*.patch; do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 $(ECO_SOURCE)/tests/make_cases.py
+	for file in tests/cases/*.hex; do cmp $$file $(ECO_SOURCE)/$$file || exit 1; done
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/model
+
+eco-function: eco-source
+	signoff run signoff/bhc_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_function
+
 # Physical flow through detailed placement
 place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
@@ -63,12 +79,32 @@ own-checks:
 own-checks-planted:
 	scripts/own_checks.sh --plant $(OWN_DATABASE)
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the own checks.
-# A miss fails unless signoff/pending lists it.
+# The same checks on the release 1.3 ECO, and on their planted faults there
+.PHONY: own-checks-eco own-checks-eco-planted
+OWN_ECO_DATABASE ?=
+own-checks-eco:
+	scripts/own_checks.sh --eco $(OWN_ECO_DATABASE)
+
+own-checks-eco-planted:
+	scripts/own_checks.sh --eco --plant $(OWN_ECO_DATABASE)
+
+# Release 1.3: the ECO on the layout of release 1.2, through GDS and the views
+eco: final eco-source
+	$(MAKE) -C flow/eco THREADS=$(THREADS)
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the own checks, first of
+# release 1.2 and then of the ECO on it. A miss fails unless signoff/pending lists it.
 signoff: final
 	status=0; \
 	signoff run signoff/bhc.toml -j $(THREADS) || status=1; \
 	scripts/own_checks.sh || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/bhc_eco.toml -j $(THREADS) || status=1; \
+	scripts/own_checks.sh --eco || status=1; \
 	exit $$status
 
 # Murphi models, outside CI
