@@ -1,0 +1,29 @@
+# Routing of the patch: global routing of every net, then detailed routing, which keeps the
+# wires that the patch left and routes the rest
+source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
+read_flavor_libraries
+read_db $::env(RESULTS)/eco_1_patch.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+lassign $::env(ROUTING_LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/eco_2_congestion.rpt -verbose
+
+set drc_report $::env(REPORTS)/eco_2_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+set file [open $drc_report]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+check_antennas -report_file $::env(REPORTS)/eco_2_antenna.rpt
+if {$markers} {
+  write_db $::env(RESULTS)/eco_2_route_markers.odb
+  error "route: $markers markers in $drc_report"
+}
+check_placement -verbose
+check_supplies
+write_db $::env(RESULTS)/eco_2_route.odb
