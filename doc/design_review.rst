@@ -277,8 +277,9 @@ those of the patched model.
        are judged against 0.
      - Bench run ``test=floor_reset``, which cuts a floor write by ``rst_n``
        in each ``reg_clk`` cycle of the access and checks the value read
-       back, and runs traffic under floor 0 after ``rst_n`` alone. It sends
-       no hits inside the gap itself.
+       back. In four more rounds it sends one hit per cycle from the end of
+       the reset until after ``cfg_ack``, and checks that the record fits a
+       single switch from floor 0 to the written value.
    * - F3
      - Moderate
      - Slot 0 with all sub-rays finished and a leaf sum of 3, floor 50, and
@@ -302,9 +303,10 @@ those of the patched model.
      - Both bypass selects are formed from ``loop_accept``, which uses
        ``loop_valid``, so a bypass follows only a kept hit of the same beam.
        The specification's hit path says so.
-     - Bench runs ``test=floor`` and ``test=floor_split``, whose beams in
-       flight interleave hits below and above the floor, with every record
-       checked against the model. No directed case forces this sequence.
+     - Bench run ``test=floor``, which forces this sequence and three like
+       it onto consecutive ``clk`` edges, with each removed hit inside the
+       gate window of the kept hit behind it. Bench run ``test=floor_split``
+       interleaves such hits in traffic.
    * - F5
      - Moderate
      - Slot 0 with all sub-rays finished and a leaf sum of 1, floor 50, and
@@ -338,9 +340,9 @@ those of the patched model.
      - The register map describes the field as the lowest intensity of an
        arriving hit that reaches the list, and the interface states that
        entries already in a list are kept and reported.
-     - Bench run ``test=floor_split``, whose records are checked against the
-       model for every switch point of each floor write, with entries listed
-       under a lower floor kept.
+     - Model unit test ``test_floor_raised_above_listed_entry``, and bench
+       run ``test=floor_split``, whose records are checked against the model
+       for every switch point of each floor write.
    * - F8
      - Minor
      - The change left out what an ECO needs: patches applied to a copy, its

@@ -94,7 +94,7 @@
          return dropped
 --- a/model/test_bhc_model.py
 +++ b/model/test_bhc_model.py
-@@ -581,3 +581,140 @@
+@@ -581,3 +581,166 @@
                  kept = before[:7] if dropped else before
                  assert (hit_range, intensity) in entries
                  assert [entry for entry in entries if entry != (hit_range, intensity)] == kept
@@ -213,6 +213,32 @@
 +        beam.hit(hit_range, intensity, 0 if index < 2 else 80)
 +    assert beam.entries == [(meters(10), 160), (meters(20.1), 100)]
 +    assert beam.discarded == 1
++
++
++def test_floor_raised_above_listed_entry():
++    beam = bhc.Beam(7, meters(0.5), bhc.MODE_FIRST)
++    beam.leaf(4)
++    finish_subrays(beam, 8)
++    beam.hit(meters(10), 30, 0)
++    beam.hit(meters(20), 100, 50)
++    beam.hit(meters(10.2), 40, 50)
++    assert beam.entries == [(meters(10), 30), (meters(20), 100)]
++    assert not beam.finished()
++    beam.hit(meters(5), 49, 50)
++    assert beam.finished()
++    assert bhc.decode_record(beam.record())["first"] == (meters(10), 30)
++
++    # Mode 3, with the low entry last, and a kept hit merging into it
++    beam = bhc.Beam(7, meters(0.5), bhc.MODE_ALL)
++    beam.hit(meters(20), 100, 0)
++    beam.hit(meters(30), 30, 0)
++    beam.hit(meters(20.1), 60, 50)
++    beam.hit(meters(40), 49, 50)
++    decoded = bhc.decode_record(beam.record())
++    assert decoded["first"] == (meters(20), 160)
++    assert decoded["last"] == (meters(30), 30)
++    beam.hit(meters(30.2), 50, 50)
++    assert bhc.decode_record(beam.record())["last"] == (meters(30), 80)
 +
 +
 +def test_random_hits_under_floor_match_kept_hits():

@@ -36,11 +36,12 @@
  
    localparam int TRAFFIC_ERRORS [8] = '{INJECT_INVALID_KIND, INJECT_BAD_SLOT, INJECT_BUSY_START, INJECT_FINISHED_RAY,
                                          INJECT_FREE_SLOT, INJECT_FREE_HIT, INJECT_BAD_SLOT_HIT, INJECT_BOX_AND_HIT};
-@@ -68,6 +74,13 @@
+@@ -68,6 +74,14 @@
  
    localparam int FLAG_BURST = 1;
    localparam int FLAG_OVERFLOW = 2;
 +  localparam int FLAG_SPLIT = 4;
++  localparam int FLAG_DIRECTED = 8;
 +
 +  // Hits in the acceptance window of one floor write, one bit per possible switch point
 +  localparam int FLOOR_WINDOW_HITS = 64;
@@ -50,7 +51,7 @@
  
    typedef struct {
      int kind;
-@@ -150,6 +163,8 @@
+@@ -150,6 +164,8 @@
    int config_count;
    logic [31:0] config_window [MAX_CONFIGS];
    logic [31:0] config_mode [MAX_CONFIGS];
@@ -59,7 +60,7 @@
    int definition_count;
    int definition_group [MAX_DEFINITIONS];
    int definition_flags [MAX_DEFINITIONS];
-@@ -159,6 +174,7 @@
+@@ -159,6 +175,7 @@
    int hit_base [MAX_DEFINITIONS];
    int hit_count [MAX_DEFINITIONS];
    int result_base [MAX_DEFINITIONS];
@@ -67,7 +68,7 @@
    int node_index [longint];
  
    // Traffic knobs
-@@ -182,6 +198,7 @@
+@@ -182,6 +199,7 @@
    int stale_start_slot;
    int record_limit;
    bit order_check;
@@ -75,7 +76,17 @@
  
    // Stream state
    int beams;
-@@ -303,6 +320,26 @@
+@@ -193,6 +211,9 @@
+   int hit_current_kind;
+   int hit_current_slot;
+   bit hit_busy;
++  int hit_script [$];
++  bit hit_directed;
++  longint hit_directed_edge;
+   int inject_kind;
+   int candidates [$];
+   bit injected [16][SLOTS * RAYS];
+@@ -303,6 +324,26 @@
    int context_waits;
    int third_beam_waits;
  
@@ -102,7 +113,7 @@
    // Random numbers
  
    function automatic logic [31:0] random_word();
-@@ -342,8 +379,9 @@
+@@ -342,8 +383,9 @@
      for (int index = 0; index < CASE_WORDS; index++)
        case_words[index] = 32'h0;
      $readmemh(file_name, case_words);
@@ -113,7 +124,7 @@
  
      config_count = int'(case_words[1]);
      if (config_count < 1 || config_count > MAX_CONFIGS)
-@@ -352,7 +390,8 @@
+@@ -352,7 +394,8 @@
      for (int index = 0; index < config_count; index++) begin
        config_window[index] = case_words[position];
        config_mode[index] = case_words[position + 1];
@@ -123,7 +134,7 @@
      end
  
      definition_count = int'(case_words[position]);
-@@ -382,6 +421,9 @@
+@@ -382,6 +425,9 @@
        position += 1 + 2 * hit_count[definition];
        result_base[definition] = position;
        position += 5 * config_count;
@@ -133,7 +144,16 @@
        if (position >= CASE_WORDS)
          fail($sformatf("case file %s is larger than the bench reads", file_name));
      end
-@@ -502,6 +544,10 @@
+@@ -448,6 +494,8 @@
+     box_valid = 0;
+     hit_busy = 0;
+     hit_valid = 0;
++    hit_script.delete();
++    hit_directed = 0;
+     inject_kind = INJECT_NONE;
+     stale_box_pending = 0;
+     stale_hit_pending = 0;
+@@ -502,6 +550,10 @@
      expect_done[slot_tag[slot]] = 1;
      if ((definition_flags[definition] & FLAG_OVERFLOW) != 0)
        expected_flags[0] = 1;
@@ -144,7 +164,15 @@
      minimum = 1 << 30;
      maximum = 0;
      for (int config_index = 0; config_index < config_count; config_index++) begin
-@@ -700,7 +746,11 @@
+@@ -694,13 +746,19 @@
+   task automatic take_hit();
+     int slot;
+ 
++    if (hit_directed && edge_count != hit_directed_edge)
++      fail($sformatf("a directed hit moved %0d edges after it was driven", edge_count - hit_directed_edge + 1));
+     if (hit_current_kind == ITEM_ERROR) begin
+       expected_errors += 1;
+       expected_flags[2] = 1;
        return;
      end
      slot = hit_current_slot;
@@ -156,7 +184,7 @@
      if ((definition_flags[slot_definition[slot]] & FLAG_BURST) != 0) begin
        if (burst_hits == 0)
          burst_first_edge = edge_count;
-@@ -755,7 +805,11 @@
+@@ -755,7 +813,11 @@
        fail($sformatf("record %032h for tag %04h before its beam finished", record, tag));
      definition = expect_definition[tag];
      matched = 0;
@@ -169,7 +197,7 @@
        if (expect_configs[tag][config_index]) begin
          expected = expected_record(definition, config_index);
          expected[127:112] = tag;
-@@ -849,6 +903,7 @@
+@@ -849,6 +911,7 @@
      if (hit_moved) begin
        hit_busy = 0;
        take_hit();
@@ -177,7 +205,7 @@
      end
    endtask
  
-@@ -929,6 +984,13 @@
+@@ -929,6 +992,13 @@
      return data;
    endfunction
  
@@ -191,7 +219,7 @@
    // Picks a candidate that this kind of error has not met yet, while there is one
    function automatic int pick_candidate(input int kind);
      int fresh [$];
-@@ -1025,6 +1087,23 @@
+@@ -1025,6 +1095,23 @@
          hit_item_data = error_hit(pick_candidate(inject_kind));
          hit_found = 1;
        end
@@ -215,17 +243,55 @@
        default: ;
      endcase
      if (inject_kind == INJECT_BOX_AND_HIT && !hit_found)
-@@ -1152,7 +1231,8 @@
-       eligible.delete();
-       for (int index = 0; index < beams; index++) begin
-         if (slot_state[index] == SLOT_ACTIVE && slot_root_sent[index]
+@@ -1147,23 +1234,36 @@
+     if (inject_hit) begin
+       hit_current_kind = ITEM_ERROR;
+       hit_data = inject_hit_data;
++      hit_directed = 0;
+       hit_busy = 1;
+     end else if (!hit_busy) begin
+-      eligible.delete();
+-      for (int index = 0; index < beams; index++) begin
+-        if (slot_state[index] == SLOT_ACTIVE && slot_root_sent[index]
 -            && slot_hits_issued[index] < hit_count[slot_definition[index]]) begin
-+            && slot_hits_issued[index] < hit_count[slot_definition[index]]
-+            && (!hits_after_rays || slot_rays_done[index] == RAYS)) begin
-           if ((definition_flags[slot_definition[index]] & FLAG_BURST) != 0) begin
-             eligible.delete();
+-          if ((definition_flags[slot_definition[index]] & FLAG_BURST) != 0) begin
+-            eligible.delete();
++      slot = -1;
++      if (hit_script.size() > 0) begin
++        // Directed hits, on the edges that the script gives
++        slot = hit_script.pop_front();
++        hit_directed = 1;
++        hit_directed_edge = edge_count + 1;
++      end else begin
++        eligible.delete();
++        for (int index = 0; index < beams; index++) begin
++          if (slot_state[index] == SLOT_ACTIVE && slot_root_sent[index]
++              && slot_hits_issued[index] < hit_count[slot_definition[index]]
++              && (definition_flags[slot_definition[index]] & FLAG_DIRECTED) == 0
++              && (!hits_after_rays || slot_rays_done[index] == RAYS)) begin
++            if ((definition_flags[slot_definition[index]] & FLAG_BURST) != 0) begin
++              eligible.delete();
++              eligible.push_back(index);
++              break;
++            end
              eligible.push_back(index);
-@@ -1298,6 +1378,10 @@
+-            break;
+           end
+-          eligible.push_back(index);
+         end
++        if (eligible.size() > 0
++            && ((definition_flags[slot_definition[eligible[0]]] & FLAG_BURST) != 0 || random_below(100) < hit_rate))
++          slot = eligible[random_below(eligible.size())];
++        hit_directed = 0;
+       end
+-      if (eligible.size() > 0
+-          && ((definition_flags[slot_definition[eligible[0]]] & FLAG_BURST) != 0 || random_below(100) < hit_rate)) begin
+-        slot = eligible[random_below(eligible.size())];
++      if (slot >= 0) begin
+         definition = slot_definition[slot];
+         position = hit_base[definition] + 2 * slot_hits_issued[slot];
+         hit_data = random_bits96();
+@@ -1298,6 +1398,10 @@
        write_value = cfg_wdata;
        config_possible |= config_after_write(config_possible, write_address, write_value);
      end
@@ -236,7 +302,7 @@
  
      edges = 0;
      while (!master_abort && !master_completed) begin
-@@ -1308,6 +1392,8 @@
+@@ -1308,6 +1412,8 @@
          ack_seen_time = $realtime;
          if (write_in_flight && !write_disturbed)
            config_possible = config_after_write(config_possible, write_address, write_value);
@@ -245,7 +311,7 @@
        end
        edges += 1;
        if (edges > 400)
-@@ -1347,6 +1433,7 @@
+@@ -1347,6 +1453,7 @@
        end
      end
      write_in_flight = 0;
@@ -253,7 +319,16 @@
      master_busy = 0;
    endtask
  
-@@ -1959,11 +2046,11 @@
+@@ -1540,6 +1647,8 @@
+       clk_edges_in_reset = 0;
+       reg_edges_in_clk_reset = 0;
+       clear_streams();
++      if (floor_tracking)
++        floor_reset_window();
+       config_possible = reset_config();
+       if (write_in_flight) begin
+         config_possible |= config_after_write(config_possible, write_address, write_value);
+@@ -1959,11 +2068,11 @@
      register_write(REG_BEAMS_DONE, 32'hFFFF_FFFF);
      register_write(REG_HITS_DROPPED, 32'h1234_5678);
      register_write(REG_PROTOCOL_ERRORS, 32'hFFFF_FFFF);
@@ -267,7 +342,7 @@
      register_check(6'h3F, 32'h0, "unlisted register 3f");
      register_write(REG_WINDOW, 32'hFFFF_FFFF);
      register_check(REG_WINDOW, 32'h00FF_FFFF, "WINDOW after writing all ones");
-@@ -2392,11 +2479,525 @@
+@@ -2392,11 +2501,674 @@
      check_registers();
    endtask
  
@@ -345,6 +420,30 @@
 +    for (int slot = 0; slot < beams; slot++)
 +      if (slot_state[slot] == SLOT_ACTIVE && slot_hits_sent[slot] < hit_count[slot_definition[slot]])
 +        slot_fence[slot] = 1;
++  endtask
++
++  // rst_n sets the floor to 0, and a floor write that it cut is performed again later, so that write's
++  // window starts over at the reset with floor 0 as the old value
++  task automatic floor_reset_window();
++    int zero;
++    int last;
++
++    zero = floor_config_lookup(12'h0);
++    if (zero < 0)
++      fail("the case file has no configuration with floor 0");
++    last = floor_window_low.size() - 1;
++    if (last >= 0 && floor_window_high[last] < 0) begin
++      floor_window_low[last] = hit_sequence;
++      floor_window_old[last] = zero;
++      floor_window_allowed[last] = '1;
++    end else begin
++      floor_window_low.push_back(hit_sequence);
++      floor_window_high.push_back(hit_sequence);
++      floor_window_old.push_back(zero);
++      floor_window_new.push_back(zero);
++      floor_window_allowed.push_back('1);
++      floor_config_now = zero;
++    end
 +  endtask
 +
 +  task automatic wait_floor_fence();
@@ -495,6 +594,7 @@
 +
 +  task automatic run_floor();
 +    check_floor_register();
++    floor_back_to_back();
 +
 +    // Each group under its own floor, with hits among the box results and then after them
 +    set_traffic(90, 70, 80, 80, 4);
@@ -509,6 +609,62 @@
 +    end
 +    hits_after_rays = 0;
 +    floor_errors();
++  endtask
++
++  // Pairs of beams with hits on consecutive edges, so that a removed hit is one or two places ahead of a kept
++  // hit of its own beam in the hit path, with a kept hit of the other beam around them
++  task automatic floor_back_to_back();
++    int directed [$];
++    int script [$];
++    int slots [2];
++    int definition;
++    int step;
++    int edges;
++
++    for (int index = 0; index < definition_count; index++)
++      if ((definition_flags[index] & FLAG_DIRECTED) != 0)
++        directed.push_back(index);
++    if (directed.size() == 0 || directed.size() % 2 != 0)
++      fail($sformatf("the floor cases hold %0d directed beams, which do not form pairs", directed.size()));
++
++    set_floor_config(floor_config_lookup(12'd50));
++    set_traffic(100, 100, 100, 100, 2);
++    for (int pair = 0; pair < directed.size(); pair += 2) begin
++      start_queue.push_back(directed[pair]);
++      start_queue.push_back(directed[pair + 1]);
++
++      // Both beams active with a root request sent
++      slots = '{-1, -1};
++      edges = 0;
++      while (slots[0] < 0 || slots[1] < 0 || !slot_root_sent[slots[0]] || !slot_root_sent[slots[1]]) begin
++        @(negedge clk);
++        for (int slot = 0; slot < beams; slot++)
++          for (int side = 0; side < 2; side++)
++            if (slot_state[slot] == SLOT_ACTIVE && slot_definition[slot] == directed[pair + side])
++              slots[side] = slot;
++        edges += 1;
++        if (edges > 2000)
++          fail($sformatf("the directed beams %0d and %0d did not start", directed[pair], directed[pair + 1]));
++      end
++
++      // One slot for each edge, -1 for none
++      script.delete();
++      for (int side = 0; side < 2; side++) begin
++        definition = directed[pair + side];
++        for (int index = 0; index < hit_count[definition]; index++) begin
++          step = int'(case_words[hit_base[definition] + 2 * index + 1][31:16]);
++          while (script.size() <= step)
++            script.push_back(-1);
++          if (script[step] >= 0)
++            fail($sformatf("two directed hits on edge %0d of beams %0d and %0d", step, directed[pair],
++                           directed[pair + 1]));
++          script[step] = slots[side];
++        end
++      end
++      hit_script = script;
++      wait_idle(5000, $sformatf("the directed beams %0d and %0d", directed[pair], directed[pair + 1]));
++    end
++    check_registers();
 +  endtask
 +
 +  // Hits below the floor that are protocol errors count as protocol errors
@@ -715,6 +871,73 @@
 +    end
 +  endtask
 +
++  // rst_n cuts a write of 700 to the floor while cfg_req stays 1, and the write is performed again after the
++  // reset. A beam started after the reset sends hits from then on, and its record must fit one switch from
++  // floor 0 to 700 between the end of the reset and cfg_ack, never the floor of 50 from before the reset.
++  task automatic floor_reset_gap();
++    int definition;
++    int old_config;
++    int last;
++    int first_new;
++    int rounds_shown;
++    longint gap_hits;
++    longint late_hits;
++    logic [31:0] value;
++    realtime rise_time;
++
++    definition = -1;
++    for (int index = 0; index < definition_count; index++)
++      if (definition_group[index] == 9)
++        definition = index;
++    old_config = floor_config_lookup(12'd50);
++    if (definition < 0 || old_config < 0 || (definition_flags[definition] & FLAG_SPLIT) == 0)
++      fail("the floor cases have no split beam in group 9 or no configuration with floor 50");
++
++    set_traffic(100, 100, 100, 100, 1);
++    rounds_shown = 0;
++    for (int round = 0; round < 4; round++) begin
++      set_floor_config(old_config);
++      floor_config_now = old_config;
++      floor_tracking = 1;
++      value = random_word();
++      value[11:0] = 12'h700;
++      register_post(1, REG_INTENSITY_FLOOR, value);
++      #(0.01 * random_below(400));
++
++      // Each round releases rst_n in another quarter of the reg_clk cycle
++      release_offset = reg_half * 0.5 * (real'(round) + 0.01 * random_below(100));
++      pulse_reset(1, 0, RESET_MINIMUM_NS + 0.1 * random_below(100), STALE_NONE);
++      release_offset = -1.0;
++      rise_time = $realtime;
++      answer_same_edge = 1;
++      start_queue.push_back(definition);
++      wait (!master_busy);
++      if (!master_completed || ack_seen_time < rise_time)
++        fail("rst_n did not cut the write of INTENSITY_FLOOR");
++      wait_idle(20000, "a beam after rst_n cut a floor write");
++      answer_same_edge = 0;
++      floor_tracking = 0;
++
++      // The first switch point that the record allows is the number of hits that used floor 0. It takes
++      // two, one below 50 and one above, to tell floor 0 from the floor before the reset.
++      last = floor_window_low.size() - 1;
++      gap_hits = floor_window_high[last] - floor_window_low[last];
++      late_hits = hit_sequence - floor_window_high[last];
++      first_new = 0;
++      while (first_new < FLOOR_WINDOW_HITS && !floor_window_allowed[last][first_new])
++        first_new += 1;
++      $display("floor: %0d hits between rst_n and cfg_ack, at least %0d on floor 0, and %0d after cfg_ack",
++               gap_hits, first_new, late_hits);
++      if (late_hits == 0)
++        fail("no hit after cfg_ack of the floor write that rst_n cut");
++      if (first_new >= 2)
++        rounds_shown += 1;
++    end
++    if (rounds_shown == 0)
++      fail("no round had two hits on floor 0 between rst_n and the write that it cut");
++    check_registers();
++  endtask
++
 +  task automatic run_floor_reset();
 +    int keep;
 +
@@ -722,6 +945,7 @@
 +    keep = floor_config_lookup(12'h700);
 +    if (keep < 0)
 +      fail("the floor cases have no configuration with floor 700");
++    floor_reset_gap();
 +
 +    // reg_rst_n alone keeps the floor in traffic, read back in the first reg_clk cycle after each pulse
 +    set_traffic(100, 90, 85, 85, 6);
@@ -793,11 +1017,13 @@
  
      failed = 0;
      clocks_on = 0;
-@@ -2449,6 +3050,17 @@
+@@ -2449,6 +3221,19 @@
      third_beam_waits = 0;
      idle_watch = 0;
      idle_edges = 0;
 +    hits_after_rays = 0;
++    hit_directed = 0;
++    hit_directed_edge = 0;
 +    floor_value = 12'h0;
 +    floor_tracking = 0;
 +    floor_write_in_flight = 0;
@@ -811,7 +1037,7 @@
      for (int kind = 0; kind < 16; kind++)
        for (int index = 0; index < SLOTS * RAYS; index++)
          injected[kind][index] = 0;
-@@ -2490,6 +3102,7 @@
+@@ -2490,6 +3275,7 @@
      reg_half = 2.0;
      reg_phase = 0.117 + 0.001 * random_below(3700);
  
@@ -819,7 +1045,7 @@
      case (test_name)
        "workload": file_name = "workload";
        "latency": file_name = "latency";
-@@ -2499,9 +3112,15 @@
+@@ -2499,9 +3285,15 @@
        "config": file_name = "config";
        "errors": file_name = "errors";
        "reset_clk", "reset_reg", "reset_both": file_name = "reset";
@@ -836,7 +1062,7 @@
      config_possible = reset_config();
      $display("bench: test %s, seed %0d, clk %0.4f ns, reg_clk phase %0.3f ns", test_name, seed, clk_half * 2.0,
               reg_phase);
-@@ -2525,6 +3144,9 @@
+@@ -2525,6 +3317,9 @@
        "backpressure": run_backpressure();
        "config": run_config();
        "errors": run_errors();
