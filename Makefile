@@ -125,3 +125,13 @@ record-extras:
 	scripts/worst_paths.py build/signoff/bhc runs/$(RUN)_paths.txt
 	ODB=$(FLOW_RESULTS)/6_final.odb PNG=runs/$(RUN).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	ODB=$(FLOW_RESULTS)/6_final.odb PNG=runs/$(RUN)_grid.png GRID=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# The same for the ECO build, with a picture of the patch area
+.PHONY: record-extras-eco
+ECO_RESULTS := build/eco/flow/results
+record-extras-eco:
+	@test -n "$(RUN)" || { echo "record-extras-eco: RUN must name the run record"; exit 1; }
+	scripts/worst_paths.py build/signoff/bhc_eco runs/$(RUN)_paths.txt
+	ODB=$(ECO_RESULTS)/6_final.odb PNG=runs/$(RUN).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	ODB=$(ECO_RESULTS)/6_final.odb ADDED=$(ECO_RESULTS)/eco_added.txt PNG=runs/$(RUN)_patch.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/eco_picture.tcl

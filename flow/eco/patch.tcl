@@ -251,6 +251,7 @@ proc distance {a b} {
 }
 
 set ::new_flops {}
+set ::scan_enable_peers {}
 foreach item $::registers {
   lassign $item inst peers
   set best ""
@@ -260,14 +261,54 @@ foreach item $::registers {
       set best $peer
     }
   }
-  foreach pin {CLK SE} {
-    set net [[pin_of $best $pin] getNet]
-    [pin_of $inst $pin] connect $net
-    touch $net
-  }
+  set net [[pin_of $best CLK] getNet]
+  [pin_of $inst CLK] connect $net
+  touch $net
+  lappend ::scan_enable_peers $best
   puts "patch: [$inst getName] clocked from [[[pin_of $best CLK] getNet] getName] beside [$best getName]"
   lappend ::new_flops $inst
 }
+
+# Scan enable of the new flops from a buffer of their own, on a net of the scan_en tree that feeds
+# only buffers. A rerouted leaf net of that tree left flop SE pins under older wires without an
+# access point (DRT-1231).
+set net [[pin_of [lindex $::scan_enable_peers 0] SE] getNet]
+while {1} {
+  set flop_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flop_loads
+    }
+  }
+  if {!$flop_loads || [llength [$net getBTerms]]} {
+    break
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "patch: no buffer drives [$net getName]"
+  }
+  set net [[pin_of [$driver getInst] A] getNet]
+}
+set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_scan_enable]
+set enable_net [odb::dbNet_create $block eco_scan_enable_net]
+[pin_of $buffer A] connect $net
+[pin_of $buffer Y] connect $enable_net
+foreach inst $::new_flops {
+  [pin_of $inst SE] connect $enable_net
+}
+set centre_x 0
+set centre_y 0
+foreach inst $::new_flops {
+  lassign [$inst getLocation] x y
+  incr centre_x $x
+  incr centre_y $y
+}
+$buffer setLocation [expr {$centre_x / [llength $::new_flops]}] [expr {$centre_y / [llength $::new_flops]}]
+$buffer setPlacementStatus PLACED
+lappend ::added $buffer
+touch $net
+touch $enable_net
+puts "patch: scan enable of the new flops from [$net getName]"
 
 # The new flops join the chain of the nearest flop that hands its QN straight to the next
 # flop's SI, between those two, nearest first.
@@ -377,8 +418,11 @@ foreach name [dict keys $::cut] {
   }
   if {$worst ne "" && [llength $moved] && $worst < $::env(ISOLATE_SLACK)} {
     incr isolated
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $name] -load_pins $moved \
-      -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+      -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "patch: eco_isolate_$isolated on [$net getName], [llength $moved] new loads, worst start slack $worst"
   }
 }
 puts "patch: $isolated start nets keep their new loads behind a buffer"
@@ -553,6 +597,12 @@ foreach name [dict keys $::touched] {
 puts "patch: [dict size $::touched] nets touched, wires taken off $destroyed"
 set file [open $::env(RESULTS)/eco_touched_nets.txt w]
 puts $file [join [lsort [dict keys $::touched]] \n]
+close $file
+
+set file [open $::env(RESULTS)/eco_added.txt w]
+foreach inst $::added {
+  puts $file [$inst getName]
+}
 close $file
 
 global_connect
