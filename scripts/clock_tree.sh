@@ -4,14 +4,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-OUT=build/own/clock_tree
+OUT=build/own/${CHECK_PREFIX:-}clock_tree
 
 # With --plant scratch copies of the SDC limit clock-path slew to 1 ps, and the run must fail.
 plant=0
 if [ "${1:-}" = "--plant" ]; then
   plant=1
   shift
-  OUT=build/own/clock_tree_plant
+  OUT=${OUT}_plant
 fi
 export DATABASE=${1:-build/flow/results/6_final.odb}
 rm -rf $OUT
@@ -37,8 +37,13 @@ failures=0
 for corner in SS FF; do
   # Sign-off's parasitics, else the flow's own of the same stage, serve only when they
   # are newer than the database. ASAP7 has one set of extraction rules for every corner.
+  # The ECO's sign-off folder holds another layout, so only an ECO run, which names
+  # it in SIGNOFF_PARASITICS, reads it.
   export SPEF=""
-  for spef in ${DATABASE%.odb}.spef build/signoff/*/parasitics/$corner.spef; do
+  for spef in ${DATABASE%.odb}.spef ${SIGNOFF_PARASITICS:-build/signoff/*/parasitics}/$corner.spef; do
+    if [ -z "${SIGNOFF_PARASITICS:-}" ] && [[ $spef == build/signoff/bhc_eco/* ]]; then
+      continue
+    fi
     if [ -f "$spef" ] && [ "$spef" -nt "$DATABASE" ]; then
       SPEF=$spef
     fi

@@ -3,22 +3,37 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# With --plant every check runs on its planted fault, and each one must fail.
+# With --eco the checks run on the release 1.3 ECO, whose outline is the base's, so
+# outline.tcl still takes its floorplan database from build/flow/results.
+plant=""
+results=build/flow/results
 OUT=build/own/own_checks
+export CHECK_PREFIX="" DESIGN_JSON=design.json SIGNOFF_PARASITICS=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --plant) plant=--plant ;;
+    --eco)
+      results=build/eco/flow/results
+      OUT=build/own/eco_checks
+      CHECK_PREFIX=eco_
+      DESIGN_JSON=eco/design.json
+      SIGNOFF_PARASITICS=build/signoff/bhc_eco/parasitics
+      ;;
+    *) break ;;
+  esac
+  shift
+done
 rm -rf $OUT
 mkdir -p $OUT
 
-# With --plant every check runs on its planted fault, and each one must fail.
-plant=""
-if [ "${1:-}" = "--plant" ]; then
-  plant=--plant
-  shift
-fi
 database=${1:-}
 netlist=$database
 if [ -z "$database" ]; then
-  database=build/flow/results/6_final.odb
+  database=$results/6_final.odb
   netlist=$database
-  [ -f build/flow/results/6_final.v ] && netlist=build/flow/results/6_final.v
+  [ -f $results/6_final.v ] && netlist=$results/6_final.v
 fi
 
 openroad_check() {
@@ -77,7 +92,7 @@ for check in scan_shift reset_x vt_mix outline clock_tree scan_enable; do
     fi
   elif [ $result = pass ]; then
     passed=$((passed + 1))
-  elif grep -qE "^$check[[:space:]]" signoff/pending 2>/dev/null; then
+  elif grep -qE "^$CHECK_PREFIX$check[[:space:]]" signoff/pending 2>/dev/null; then
     # A miss that signoff/pending lists stays open and does not stop make signoff.
     echo "$check failed and is listed in signoff/pending, see $log"
     failed=$((failed + 1))

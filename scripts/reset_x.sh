@@ -6,14 +6,14 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell
 MACRO_MODELS=${MACRO_MODELS:-$(ls tb/models/fake*.v)}
-OUT=build/own/reset_x
+OUT=build/own/${CHECK_PREFIX:-}reset_x
 
 # With --plant the reset of cfg_ack is removed in a scratch copy of the RTL, and the run must fail.
 plant=0
 if [ "${1:-}" = "--plant" ]; then
   plant=1
   shift
-  OUT=build/own/reset_x_plant
+  OUT=${OUT}_plant
 fi
 input=${1:-}
 if [ -z "$input" ]; then
@@ -54,7 +54,7 @@ simulate() {
 }
 
 # RTL, with the testbench's models of the macros and the clock gate
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' ${DESIGN_JSON:-design.json})
 if [ $plant = 1 ]; then
   mkdir -p $OUT/rtl
   cp $rtl $OUT/rtl/

@@ -12,7 +12,7 @@ if [ "${1:-}" = "--plant" ]; then
   shift
 fi
 export DATABASE=${1:-build/flow/results/6_final.odb}
-OUT=${2:-build/own/scan_enable$([ $PLANT = 1 ] && echo _plant)}
+OUT=${2:-build/own/${CHECK_PREFIX:-}scan_enable$([ $PLANT = 1 ] && echo _plant)}
 mkdir -p $OUT
 
 if [ ! -f "$DATABASE" ]; then

@@ -6,14 +6,14 @@ cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell
 MACRO_MODELS=${MACRO_MODELS:-$(ls tb/models/fake*.v)}
-OUT=build/own/scan_shift
+OUT=build/own/${CHECK_PREFIX:-}scan_shift
 
 # With --plant one scan input is cut in a scratch copy of the netlist, and the run must fail.
 plant=0
 if [ "${1:-}" = "--plant" ]; then
   plant=1
   shift
-  OUT=build/own/scan_shift_plant
+  OUT=${OUT}_plant
 fi
 input=${1:-}
 if [ -z "$input" ]; then
