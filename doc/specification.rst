@@ -395,7 +395,26 @@ bound of the ECO is derived below.
 ECO size
 ~~~~~~~~
 
-TO BE FILLED
+The patched RTL is synthesized by the base's own script, and
+``flow/eco/eco_cones.py`` then takes the fan-in cone of every changed and
+new register from that netlist (the registers are named in
+``eco/registers.txt``). A cone ends where the layout already has the net:
+at register and macro outputs, at input ports, and at the data input of a
+register whose logic did not change. The synthesized cones hold 1,830 gates
+(among them 239 XOR and XNOR gates and 54 majority gates of the hit-count
+adders and compares) and the 14 new flops, and they reach 624 nets of the
+layout. The cones of ``slot_hits`` and ``slot_finished`` are most of it,
+because the count and its compare with the leaf sum are one cone for each
+slot.
+
+The stage adds a few cells of its own. Each of the 15 scan hops into,
+between and out of the new flops goes through a delay cell, and one buffer
+takes scan enable to them. Isolation buffers on start nets with little
+setup slack and delay cells on the patch's hold endpoints are left to the
+repair, and we allow 2% of the cone for them. So the bound on
+``cells_added`` is 1,830 + 14 + 16 + 37 = 1,897. The gates that fed only
+the old logic of the changed registers are swept, and the fill around the
+patch is not counted.
 
 Verification
 ------------

@@ -41,6 +41,7 @@ $(RESULTS)/eco_1_patch.odb: $(STAMPS)/eco_patch
 	EDITS=$(RESULTS)/eco_edits.tcl $(OPENROAD) $(ECO_DIR)/patch.tcl > $(LOGS)/eco_1_patch.log 2>&1 \
 		|| { tail -30 $(LOGS)/eco_1_patch.log; exit 1; }
 	@grep "^patch: \|^eco_1_patch" $(LOGS)/eco_1_patch.log | grep -v "clocked from"
+	python3 $(ECO_DIR)/frozen_except.py $(RESULTS) --check $(PROJECT_DIR)/signoff/bhc_eco.toml
 
 $(STAMPS)/eco_route: $(RESULTS)/eco_1_patch.odb $(SCRIPTS)/setup.tcl $(ECO_DIR)/route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(ROUTING_ADJUSTMENT))
