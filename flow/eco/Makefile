@@ -6,7 +6,7 @@ BUILD ?= $(PROJECT_DIR)/build/eco/flow
 BASE_BUILD ?= $(PROJECT_DIR)/build/flow
 
 # The patched copy of the RTL, which make eco-source writes
-RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/eco/design.json"))["files"]))'))
+export RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/eco/design.json"))["files"]))'))
 include $(ECO_DIR)/../Makefile
 .DEFAULT_GOAL := eco
 

@@ -13,8 +13,12 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 pin_access
 global_route -congestion_report_file $::env(REPORTS)/eco_2_congestion.rpt -verbose
 
+# The router's own pin access covers only the pins of the nets that it has to route. When a
+# later pass rips up a neighbouring net of the release 1.2 layout, that net's pins then have no
+# access point and the run stops (DRT-1231), so the access points of every pin come from
+# pin_access above.
 set drc_report $::env(REPORTS)/eco_2_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -no_pin_access
 
 set file [open $drc_report]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
