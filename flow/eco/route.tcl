@@ -5,6 +5,27 @@ read_flavor_libraries
 read_db $::env(RESULTS)/eco_1_patch.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Nets that the router could not reroute once it had ripped them up lose their wires here
+set block [ord::get_db_block]
+set file [open $::env(REROUTE_PINS)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set slash [string last / $line]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $line 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "route: no instance for $line"
+  }
+  set net [[$inst findITerm [string range $line [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route: [$net getName] of $line routed again"
+}
+close $file
+
 lassign $::env(ROUTING_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock M4-$top
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
