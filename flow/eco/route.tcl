@@ -26,6 +26,23 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Every scan-enable net of the old layout is routed again too. The pins above were all flop SE
+# pins, and a fourth run stopped on another one (stack.subray[45].top_entry[10]).
+set scan_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      odb::dbWire_destroy [$net getWire]
+      incr scan_nets
+      break
+    }
+  }
+}
+puts "route: $scan_nets scan-enable nets routed again"
+
 lassign $::env(ROUTING_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock M4-$top
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
