@@ -588,6 +588,59 @@ Run              What ran
      - no such test
      - none
 
+Release 1.3
+~~~~~~~~~~~
+
+The ECO's sign-off configuration ``signoff/bhc_eco.toml`` runs the same
+checks on the patched copy in ``build/eco/src``. Its bench is the patched
+testbench with the twelve runs of ``design.json`` unchanged except that
+``test=errors`` uses 0x08 as its unlisted address, and four more runs
+(listed as an extra bench, which counts for coverage and mutants):
+``+test=floor +seed=13``, ``+test=floor_split +seed=14`` and ``+seed=16``,
+and ``+test=floor_reset +seed=15``. Run ``eco_function`` is
+``signoff run signoff/bhc_eco.toml --only lock,design,bench,coverage,mutants``
+at commit ``c68ab05``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 34 14
+
+   * - Test
+     - Bench run or script
+     - Result
+     - Run
+   * - Patched reference model
+     - ``make eco-source`` (pytest of the patched model)
+     - 66 unit tests pass
+     - ``eco_function``
+   * - The twelve runs of release 1.2 on the patched RTL, floor at 0
+     - ``design.json`` runs on ``eco/design.json``
+     - 12 of 12 pass; the workload still inserts 240 hits in 240 cycles
+     - ``eco_function``
+   * - Floor rule, read-back, protocol errors below the floor, forced
+       bypass sequences (review rows F1, F3, F4)
+     - ``+test=floor +seed=13``
+     - pass
+     - ``eco_function``
+   * - Floor writes in traffic, one switch point (F7)
+     - ``+test=floor_split +seed=14``, ``+seed=16``
+     - pass
+     - ``eco_function``
+   * - Each reset during a floor write, access in the first cycle after
+       each reset (F2, F6)
+     - ``+test=floor_reset +seed=15``
+     - pass
+     - ``eco_function``
+   * - Coverage, all runs
+     - sign-off check ``coverage``
+     - 99.3% of lines, 99.0% of branches (98.8% and 98.0% by the twelve runs
+       alone)
+     - ``eco_function``
+   * - Mutants of the patched RTL
+     - sign-off check ``mutants``
+     - 30 of 30, control 19 of 20 (survivor 108, below)
+     - ``eco_function``
+
 Mutants
 ~~~~~~~
 
