@@ -273,6 +273,13 @@ The register port uses a four-phase request and acknowledge handshake on
 register map, the handshake and the rules for configuration changes during
 traffic are in :doc:`interface`.
 
+Release 1.3 adds ``INTENSITY_FLOOR`` at word address 0x07 (:doc:`interface`,
+sections "Intensity floor" and "Register map"). It goes in as an ECO on this
+layout and is not signed off yet, so the views described here are still
+those of release 1.2, in which a read of 0x07 returns 0 and a write to it is
+ignored. The ECO keeps the ports, pins, pin order and outline of release 1.2
+by its sign-off configuration, so its LEF is meant to equal this one.
+
 Scan
 ----
 

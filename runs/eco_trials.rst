@@ -53,8 +53,12 @@ eco_trial_a   new flops' SE on their nearest flop's        stopped in the second
               ``scan_en`` leaf net                         DRT-1231 on three flop SE pins
 eco_trial_b   SE from a buffer of its own on a net of      stopped in the second pass again,
               the tree that feeds only buffers             DRT-1231 on two of the same pins
-signoff_j     ``-no_pin_access``, with the access points   first routing stopped in the second pass,
-(first)       of every pin from ``pin_access``             DRT-1231 on the same two pins
+signoff_j     ``-no_pin_access``, with the access points   stopped in the second pass, DRT-1231 on
+(2)           of every pin from ``pin_access``             the same two pins
+signoff_j     the nets of the failing pins routed again    stopped in the second pass, DRT-1231 on
+(3)           from scratch                                 ``stack.subray[45].top_entry[10]/SE``
+signoff_j     every net with an SE pin routed again        in its first pass at the end of the
+(4)           (396 nets)                                   session, no result
 ============  ===========================================  =========================================
 
 The router's lines, the same in each run::
@@ -69,7 +73,9 @@ when ``pin_access`` ran on the patched database, so the router loses them
 when it rips up a routed net of the old layout in a later pass. As the
 kit's notes on ECO routing advise, the nets of the failing pins now lose
 their wires before routing (``flow/eco/reroute_pins.txt``), so that the
-router routes them from the start.
+router routes them from the start. That moved the failure to another SE pin,
+so the fourth attempt routes every net with an SE pin again. Whether that
+routes clean is open.
 
 The first ECO attempt of ``signoff_j`` stopped even earlier, in
 ``eco_cones.py`` (``merge.fetch_keep matches no register of the new

@@ -338,6 +338,46 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`views_readback`
+   * - eco_function
+     - ``c68ab05``
+     - bench, coverage and mutants of ``signoff/bhc_eco.toml`` on the patched copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - verification table in ``doc/specification.rst``
+   * - eco_trial_a
+     - ``881a837`` to ``b18d06d``, scratch, on ``signoff_h``'s database
+     - ECO patch placed and repaired; detailed routing stopped (DRT-1231)
+     - -6.2 (placement estimate)
+     - -6.2
+     - -8.1 (FF, estimate)
+     - 0
+     - -
+     - 20,944
+     - :doc:`eco_trials`
+   * - eco_trial_b
+     - ``b18d06d``, scratch, on ``signoff_h``'s database
+     - detailed routing stopped again (DRT-1231)
+     - -6.2 (placement estimate)
+     - -6.2
+     - -8.1 (FF, estimate)
+     - 0
+     - -
+     - 20,944
+     - :doc:`eco_trials`
+   * - signoff_j
+     - ``b9ef98e`` from an empty ``build/``; ECO at ``38cf732`` to ``6f3d757``
+     - release 1.2 rebuilt byte for byte and signed off; ECO routing open
+     - +29.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_j`
    * - function_rr
      - ``8a2dd0b`` and the bench check of ``5442ba2``
      - bench, coverage and mutants on the prefetch-buffer RTL

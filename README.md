@@ -35,6 +35,17 @@ Every figure below comes from run `signoff_h`: one `make signoff` of commit `f93
 
 Power at TT, in mW: clock 5.45, sequential 5.27, combinational 4.52, SRAMs 45.75 (of 60.98; internal 40.09, switching 5.39, leakage 1.11, and the SRAM estimates on top). The SRAM parts rest on the specification's estimates (1.5 mW for each 128x64 stack bank, 2.1 mW for each 256x64 output half), so the total and the IR drop are estimates.
 
+## Release 1.3 in progress
+
+Release 1.3 adds a programmable intensity floor, the register `INTENSITY_FLOOR` at word address 0x07, which removes hits weaker than the floor before they reach the hit list ([doc/interface.rst](doc/interface.rst), section "Intensity floor"). It goes in as a functional ECO on the layout of release 1.2, and it is not signed off yet. Release 1.2 stays the release, and every figure in the table above is release 1.2's.
+
+- The frozen RTL, model, testbench, case generator and flow stay as they are, so `make` still rebuilds release 1.2. The change is a set of patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`. The change was reviewed before the RTL patch, and [doc/design_review.rst](doc/design_review.rst) keeps the nine faults that the review showed, each with its test.
+- `signoff/bhc_eco.toml` signs off the patched copy against the same locked limits, with a `[frozen]` table that keeps release 1.2's ports, pins, pin order, outline, placement and clock tree, and with goals of its own (hold at least 6 ps, no cell moved, at most 1,897 cells added, a bound that the specification derives from the synthesized cones). Its function checks pass, and CI runs them beside the base's: the twelve runs of release 1.2 at floor 0, four floor runs, 99.3% of lines, and 30 of 30 mutants with 19 of 20 in control (run `eco_function`).
+- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets that the layout already has), sweeps the 1,038 gates left without a load, places the new cells beside their logic with every start cell fixed, clocks the new flops from the nearest leaf of their own clock, stitches them into the scan chain of the nearest flop and repairs the patch alone. This stage runs and meets the `[frozen]` goals at placement (1,871 cells added, none moved).
+- Detailed routing of the patch is still open. Four routings stopped with DRT-1231 on flop scan-enable pins of nets that the patch does not touch (`runs/eco_trials.rst`). A fifth, which routes every scan-enable net again, was in its first pass when this state was written and has no result.
+
+To build release 1.2 alone: `make final` (or `make signoff` for it and its sign-off). To build release 1.3 on top of it: `make eco` (through GDS and views in `build/eco/flow`) and `make eco-signoff`. `make signoff` runs both.
+
 ## Changes from release 1.1
 
 - The flow repeats exactly. OpenROAD's `optimize_mirroring`, whose visiting order changed from run to run and gave release 1.1 a second layout (`runs/signoff_f.rst`), is no longer run in detailed placement or after the tree. It cost 1.1% of global-route wire length, with no overflow (`runs/mirror_drop.rst`). Two clean builds gave the same databases at every stage (`runs/signoff_h.rst`).
@@ -57,6 +68,14 @@ SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, f
 ```
 
 in each, and all six of our own checks passed in each. Every stage's database from synthesis to `6_final.odb`, the DEF, the netlists and the GDS geometry of the two builds are the same, so every figure above is that of both builds (`runs/signoff_h.rst`). `signoff run --release` on `signoff_h`'s build gave the same line.
+
+Run `signoff_j`, one `make signoff` of commit `b9ef98e` from an empty `build/` in a third clone, rebuilt release 1.2 byte for byte: the same `1_synth.v`, the same databases from detailed placement to `6_final.odb`, the same ECO swaps, DEF and netlist as `signoff_h`. It gave
+
+```
+SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+with the record check passing against release 1.2's rows, and all six of our own checks passed (`runs/signoff_j.rst`).
 
 `signoff/pending` is empty.
 
@@ -117,6 +136,6 @@ The project needs the installed tools of the ASAP7 flow machine: Yosys with `rea
 make ci
 ```
 
-It runs the reference model's unit tests, elaborates the RTL at `BEAMS` = 6, 7, 8 and 12, runs `signoff run signoff/bhc.toml --only lock,design,bench,coverage,mutants`, takes the flow through detailed placement, checks the placed design against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
+It runs the reference model's unit tests, elaborates the RTL at `BEAMS` = 6, 7, 8 and 12, runs `signoff run signoff/bhc.toml --only lock,design,bench,coverage,mutants` and the same for release 1.3's `signoff/bhc_eco.toml` on the patched copy, takes the flow through detailed placement, checks the placed design against the floorplan and scan targets, and runs `signoff run --early` on the placed database.
 
-Other targets: `make bench` (the testbench alone), `make place`, `make final` (through GDS and the hand-off views, about two hours on 14 threads), `make record-extras RUN=name` (pictures and worst paths of the last sign-off build for a run record), `make own-checks`, `make own-checks-planted` (each own check on its planted fault), `make signoff` (everything from a clean checkout, then the whole sign-off and the own checks), `make model` and `make model-planted` (Murphi, outside CI).
+Other targets: `make bench` (the testbench alone), `make place`, `make final` (through GDS and the hand-off views, about two hours on 14 threads), `make record-extras RUN=name` (pictures and worst paths of the last sign-off build for a run record), `make own-checks`, `make own-checks-planted` (each own check on its planted fault), `make signoff` (everything from a clean checkout, then the whole sign-off and the own checks), `make model` and `make model-planted` (Murphi, outside CI), and for release 1.3 `make eco-source`, `make eco`, `make eco-signoff`, `make own-checks-eco` and `make record-extras-eco RUN=name`.
