@@ -57,8 +57,8 @@ signoff_j     ``-no_pin_access``, with the access points   stopped in the second
 (2)           of every pin from ``pin_access``             the same two pins
 signoff_j     the nets of the failing pins routed again    stopped in the second pass, DRT-1231 on
 (3)           from scratch                                 ``stack.subray[45].top_entry[10]/SE``
-signoff_j     every net with an SE pin routed again        in its first pass at the end of the
-(4)           (396 nets)                                   session, no result
+signoff_j     every net with an SE pin routed again        11,981 and 3,655 violations after the
+(4)           (396 nets)                                   first two passes, then DRT-1231 on a D pin
 ============  ===========================================  =========================================
 
 The router's lines, the same in each run::
@@ -74,8 +74,9 @@ when it rips up a routed net of the old layout in a later pass. As the
 kit's notes on ECO routing advise, the nets of the failing pins now lose
 their wires before routing (``flow/eco/reroute_pins.txt``), so that the
 router routes them from the start. That moved the failure to another SE pin,
-so the fourth attempt routes every net with an SE pin again. Whether that
-routes clean is open.
+so the fourth attempt routes every net with an SE pin again. That one lost
+the access point of a D pin instead (``dispatch.subray[32].queue_entry[18]``),
+so the loss is not limited to scan enable, and routing the patch is open.
 
 The first ECO attempt of ``signoff_j`` stopped even earlier, in
 ``eco_cones.py`` (``merge.fetch_keep matches no register of the new

@@ -56,8 +56,8 @@ Attempt    Commit       Result
                         pass with DRT-1231 on two flop SE pins
 3          ``22b024b``  the nets of those pins routed again; routing stopped in its
                         second pass on another SE pin
-4          ``6f3d757``  every net with an SE pin routed again; still in its first
-                        pass when this record was written, with no result
+4          ``6f3d757``  every net with an SE pin routed again; in the second pass
+                        DRT-1231 on a D pin, ``dispatch.subray[32].queue_entry[18]``
 =========  ===========  ===========================================================
 
 The patch stage gave the same log in attempts 2 to 4, and the same as the
