@@ -5,7 +5,10 @@ The ECO stage of release 1.3 (``flow/eco``) was first run in a scratch
 folder on the final database of run ``signoff_h``, which the clean rebuild
 of run ``signoff_j`` later reproduced byte for byte. These trials decided
 how the patch is isolated from its neighbours, how the new flops get scan
-enable, and how the router is run. None of them reached sign-off. The
+enable, and how the router is run. Run ``eco_trial_a`` ran the stage of
+commit ``881a837`` with the placement-estimate fixes below, which were
+committed in ``b18d06d``; every placement-estimate figure below is from its
+patch stage. Run ``eco_trial_b`` ran the stage of ``b18d06d``. None of them reached sign-off. The
 numbers of the synthesized cones are those of every later run (1,830 gates,
 14 flops, 624 nets of the layout cut, 1,038 gates swept).
 

@@ -71,6 +71,16 @@ trial runs on ``signoff_h``'s database::
     eco_1_patch: setup WNS -6.2 ps TNS -6.2 ps (slow), hold WNS -8.1 ps TNS -75.7 ps (fast), 48018 cells, 13 SLVT, 11898.5 um2
     frozen_except: signoff/bhc_eco.toml lists the 1038 swept gates and 14 new flops
 
+The picture shows the new cells (highlighted) of attempt 4's patch stage
+database, ``eco_1_patch.odb``, over the placement, cut to the box around them
+(``scripts/eco_picture.tcl``). Most of them sit under the insert-merge
+engine in the middle of the south half and beside the register block at the
+west edge. The routed layout of the base is that of ``signoff_h``
+(``runs/signoff_h.png``), since the two builds are equal.
+
+.. image:: signoff_j_patch.png
+   :width: 100%
+
 These are placement estimates. At the same estimate the release 1.2
 database reads -1.1 ps of setup and -8.1 ps of hold (its sign-off reads
 +29.1 and +8.8 ps), so the patch costs about 5 ps of setup on the enable of

@@ -40,9 +40,9 @@ Power at TT, in mW: clock 5.45, sequential 5.27, combinational 4.52, SRAMs 45.75
 Release 1.3 adds a programmable intensity floor, the register `INTENSITY_FLOOR` at word address 0x07, which removes hits weaker than the floor before they reach the hit list ([doc/interface.rst](doc/interface.rst), section "Intensity floor"). It goes in as a functional ECO on the layout of release 1.2, and it is not signed off yet. Release 1.2 stays the release, and every figure in the table above is release 1.2's.
 
 - The frozen RTL, model, testbench, case generator and flow stay as they are, so `make` still rebuilds release 1.2. The change is a set of patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`. The change was reviewed before the RTL patch, and [doc/design_review.rst](doc/design_review.rst) keeps the nine faults that the review showed, each with its test.
-- `signoff/bhc_eco.toml` signs off the patched copy against the same locked limits, with a `[frozen]` table that keeps release 1.2's ports, pins, pin order, outline, placement and clock tree, and with goals of its own (hold at least 6 ps, no cell moved, at most 1,897 cells added, a bound that the specification derives from the synthesized cones). Its function checks pass, and CI runs them beside the base's: the twelve runs of release 1.2 at floor 0, four floor runs, 99.3% of lines, and 30 of 30 mutants with 19 of 20 in control (run `eco_function`).
-- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets that the layout already has), sweeps the 1,038 gates left without a load, places the new cells beside their logic with every start cell fixed, clocks the new flops from the nearest leaf of their own clock, stitches them into the scan chain of the nearest flop and repairs the patch alone. This stage runs and meets the `[frozen]` goals at placement (1,871 cells added, none moved).
-- Detailed routing of the patch is still open. Four routings stopped with DRT-1231 on flop scan-enable pins of nets that the patch does not touch (`runs/eco_trials.rst`). A fifth, which routes every scan-enable net again, lost the access point of a flop's D pin in its second pass, so routing the patch is open.
+- `signoff/bhc_eco.toml` signs off the patched copy against the same locked limits, with a `[frozen]` table that keeps release 1.2's ports, pins, pin order, outline, placement and clock tree, and with goals of its own (hold at least 6 ps, no cell moved, at most 1,897 cells added, a bound that the specification derives from the synthesized cones). Its function checks pass, and CI runs them beside the base's: the twelve runs of release 1.2 at floor 0, four floor runs, 99.3% of lines, and 30 of 30 mutants with 19 of 20 in control (run `eco_function`, commit `c68ab05`).
+- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets that the layout already has), sweeps the 1,038 gates left without a load, places the new cells beside their logic with every start cell fixed, clocks the new flops from the nearest leaf of their own clock, stitches them into the scan chain of the nearest flop and repairs the patch alone. This stage runs and meets the `[frozen]` goals at placement: 1,871 cells added and none moved, by the sign-off command's `frozen` check on the patch database of run `eco_trial_b` (commit `b18d06d`), whose patch stage `signoff_j` repeated line for line at `7859c2e` (`runs/signoff_j.rst`, with a picture of the patch area).
+- Detailed routing of the patch is still open. Four routings (runs `eco_trial_a`, `eco_trial_b` and attempts 2 and 3 of `signoff_j`, commits `b18d06d` to `22b024b`) stopped with DRT-1231 on flop scan-enable pins of nets that the patch does not touch (`runs/eco_trials.rst`). A fifth (`signoff_j` attempt 4, commit `6f3d757`), which routes every scan-enable net again, lost the access point of a flop's D pin in its second pass, so routing the patch is open.
 
 To build release 1.2 alone: `make final` (or `make signoff` for it and its sign-off). To build release 1.3 on top of it: `make eco` (through GDS and views in `build/eco/flow`) and `make eco-signoff`. `make signoff` runs both.
 
