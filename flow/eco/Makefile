@@ -43,8 +43,7 @@ $(RESULTS)/eco_1_patch.odb: $(STAMPS)/eco_patch
 	@grep "^patch: \|^eco_1_patch" $(LOGS)/eco_1_patch.log | grep -v "clocked from"
 	python3 $(ECO_DIR)/frozen_except.py $(RESULTS) --check $(PROJECT_DIR)/signoff/bhc_eco.toml
 
-export REROUTE_PINS = $(ECO_DIR)/reroute_pins.txt
-$(STAMPS)/eco_route: $(RESULTS)/eco_1_patch.odb $(SCRIPTS)/setup.tcl $(ECO_DIR)/route.tcl $(REROUTE_PINS) FORCE
+$(STAMPS)/eco_route: $(RESULTS)/eco_1_patch.odb $(SCRIPTS)/setup.tcl $(ECO_DIR)/route.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ROUTING_LAYERS) $(ROUTING_ADJUSTMENT))
 
 $(RESULTS)/eco_2_route.odb: $(STAMPS)/eco_route

@@ -1,47 +1,29 @@
-# Routing of the patch: global routing of every net, then detailed routing, which keeps the
-# wires that the patch left and routes the rest
+# Routing of the patch. Every wire of the release 1.2 layout is taken off and the patched
+# database is routed again from global routing on, with the placement, the power grid and the
+# clock tree's cells kept.
+#
+# Five detailed routings that kept the old wires and routed only the changed nets stopped with
+# DRT-1231 ("does not have access point") on pins of nets that the patch did not touch (four
+# flop SE pins, then a flop D pin), when a later pass of the router ripped those nets up. With
+# no old wire left, the router computes access for every pin, as in the base's routing.
 source $::env(PROJECT_DIR)/flow/scripts/setup.tcl
 read_flavor_libraries
 read_db $::env(RESULTS)/eco_1_patch.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Nets that the router could not reroute once it had ripped them up lose their wires here
 set block [ord::get_db_block]
-set file [open $::env(REROUTE_PINS)]
-foreach line [split [read $file] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  set slash [string last / $line]
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $line 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL"} {
-    error "route: no instance for $line"
-  }
-  set net [[$inst findITerm [string range $line [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "route: [$net getName] of $line routed again"
-}
-close $file
-
-# Every scan-enable net of the old layout is routed again too. The pins above were all flop SE
-# pins, and a fourth run stopped on another one (stack.subray[45].top_entry[10]).
-set scan_nets 0
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
-      odb::dbWire_destroy [$net getWire]
-      incr scan_nets
-      break
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "route: $scan_nets scan-enable nets routed again"
+puts "route: wires of $destroyed nets taken off"
 
 lassign $::env(ROUTING_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock M4-$top
@@ -51,12 +33,8 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 pin_access
 global_route -congestion_report_file $::env(REPORTS)/eco_2_congestion.rpt -verbose
 
-# The router's own pin access covers only the pins of the nets that it has to route. When a
-# later pass rips up a neighbouring net of the release 1.2 layout, that net's pins then have no
-# access point and the run stops (DRT-1231), so the access points of every pin come from
-# pin_access above.
 set drc_report $::env(REPORTS)/eco_2_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -no_pin_access
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 set file [open $drc_report]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
