@@ -279,7 +279,15 @@ those of the patched model.
        in each ``reg_clk`` cycle of the access and checks the value read
        back. In four more rounds it sends one hit per cycle from the end of
        the reset until after ``cfg_ack``, and checks that the record fits a
-       single switch from floor 0 to the written value.
+       single switch from floor 0 to the written value. Both bounds of that
+       switch were seen to fail on planted faults: a floor that ``rst_n``
+       does not clear while the register port is busy, which fails the
+       first round ("fits no switch point"), and, in scratch run
+       ``eco_plant_ack`` (seed 15, the patched RTL of commit ``d523e7d``),
+       a floor that reaches the hit path 18 ``clk`` cycles after the
+       write's commit edge, past ``cfg_ack``, which fails the same round.
+       The same fault with a delay of 12 cycles still switches before
+       ``cfg_ack`` and passes, as it should.
    * - F3
      - Moderate
      - Slot 0 with all sub-rays finished and a leaf sum of 3, floor 50, and
