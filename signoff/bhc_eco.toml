@@ -8,7 +8,9 @@ results = "build/eco/flow/results"
 stage = "6_final"
 
 [files]
-synth = "$results/1_synth.v"
+# The resynthesized netlist, with the bits of slot_done, which synthesis grouped otherwise,
+# under the layout's register names (flow/eco/eco_cones.py)
+synth = "$results/1_synth_layout_names.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 

@@ -27,10 +27,11 @@ $(STAMPS)/eco_edits: $(RESULTS)/1_synth.v $(BASE_RESULTS)/1_synth.v $(BASE_RESUL
 		$(PROJECT_DIR)/eco/registers.txt $(ECO_DIR)/eco_cones.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
-$(RESULTS)/eco_edits.tcl: $(STAMPS)/eco_edits
+$(RESULTS)/eco_edits.tcl $(RESULTS)/1_synth_layout_names.v &: $(STAMPS)/eco_edits
 	python3 $(ECO_DIR)/eco_cones.py --registers $(PROJECT_DIR)/eco/registers.txt \
 		--old $(BASE_RESULTS)/1_synth.v --new $(RESULTS)/1_synth.v --placed $(BASE_RESULTS)/6_final.v \
-		--lef $(SC_LEF) $(FLAVOR_LEFS) $(MACRO_LEFS) --tcl $@ --report $(REPORTS)/eco_cones.txt
+		--lef $(SC_LEF) $(FLAVOR_LEFS) $(MACRO_LEFS) --tcl $(RESULTS)/eco_edits.tcl --report $(REPORTS)/eco_cones.txt \
+		--renamed $(RESULTS)/1_synth_layout_names.v
 
 # The patch placed and repaired in the release 1.2 database
 $(STAMPS)/eco_patch: $(RESULTS)/eco_edits.tcl $(BASE_RESULTS)/6_final.odb $(SCRIPTS)/setup.tcl $(ECO_DIR)/patch.tcl $(FUNC_SDC) FORCE

@@ -585,6 +585,12 @@ foreach item $fillers {
 }
 puts "patch: [llength $fillers] fill cells, $restored back in place, $added_fill one-site fill cells beside the new cells"
 
+# The sites of swept gates that no new cell took are still empty, and a row with a gap breaks
+# the wells (n-wells without a tap, well width): they get fill like the base's fill stage.
+set before [llength [$block getInsts]]
+filler_placement -prefix FILLER_eco_gap_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+puts "patch: [expr {[llength [$block getInsts]] - $before}] fill cells in the sites of swept gates"
+
 # Wires of every net with a new or lost pin
 set destroyed 0
 foreach name [dict keys $::touched] {
