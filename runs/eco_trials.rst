@@ -79,7 +79,16 @@ their wires before routing (``flow/eco/reroute_pins.txt``), so that the
 router routes them from the start. That moved the failure to another SE pin,
 so the fourth attempt routes every net with an SE pin again. That one lost
 the access point of a D pin instead (``dispatch.subray[32].queue_entry[18]``),
-so the loss is not limited to scan enable, and routing the patch is open.
+so the loss is not limited to scan enable.
+
+The stage therefore no longer keeps any wire of the old layout: from commit
+``d523e7d`` ``flow/eco/route.tcl`` takes the wires off every net (45,350
+nets), keeps the placement, the power grid and the clock tree's cells, and
+routes the whole block again from global routing on, as the base's routing
+stages do, with the router's own pin access. That costs about a full
+detailed routing (2 h 9 min for release 1.2 on 14 threads), and
+``nets_rerouted`` counts every net. The fifth attempt of ``signoff_j`` and
+its result are in :doc:`eco_k`.
 
 The first ECO attempt of ``signoff_j`` stopped even earlier, in
 ``eco_cones.py`` (``merge.fetch_keep matches no register of the new

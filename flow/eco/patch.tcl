@@ -588,7 +588,9 @@ puts "patch: [llength $fillers] fill cells, $restored back in place, $added_fill
 # The sites of swept gates that no new cell took are still empty, and a row with a gap breaks
 # the wells (n-wells without a tap, well width): they get fill like the base's fill stage.
 set before [llength [$block getInsts]]
-filler_placement -prefix FILLER_eco_gap_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The patch and the base's swaps left RVT and SLVT cells, whose neighbours need fill of their flavor.
+filler_placement -prefix FILLER_eco_gap_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 puts "patch: [expr {[llength [$block getInsts]] - $before}] fill cells in the sites of swept gates"
 
 # Wires of every net with a new or lost pin
