@@ -530,68 +530,21 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_stage eco_1_patch
 
-# Fill back where no new cell stands, then into the rest of the free sites
-set taken {}
-foreach inst $::added {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set added_fill 0
-set site [[$db findMaster FILLERxp5_ASAP7_75t_L] getWidth]
-foreach item $fillers {
-  lassign $item name master location orient
-  lassign $location x y
-  set width [[$db findMaster $master] getWidth]
-  set spans {}
-  if {[dict exists $taken $y]} {
-    set spans [lsort -integer -index 0 [dict get $taken $y]]
-  }
-
-  # Free stretches of this filler's sites
-  set free {}
-  set start $x
-  foreach span $spans {
-    lassign $span low high
-    if {$high <= $start || $low >= $x + $width} {
-      continue
-    }
-    if {$low > $start} {
-      lappend free [list $start $low]
-    }
-    set start [expr {max($start, $high)}]
-  }
-  if {$start < $x + $width} {
-    lappend free [list $start [expr {$x + $width}]]
-  }
-
-  if {[llength $free] == 1 && [lindex $free 0] eq [list $x [expr {$x + $width}]]} {
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-    continue
-  }
-  foreach stretch $free {
-    lassign $stretch low high
-    for {set position $low} {$position < $high} {incr position $site} {
-      set inst [odb::dbInst_create $block [$db findMaster FILLERxp5_ASAP7_75t_L] FILLER_eco_[incr added_fill]]
-      $inst setOrient $orient
-      $inst setLocation $position $y
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-puts "patch: [llength $fillers] fill cells, $restored back in place, $added_fill one-site fill cells beside the new cells"
-
-# The sites of swept gates that no new cell took are still empty, and a row with a gap breaks
-# the wells (n-wells without a tap, well width): they get fill like the base's fill stage.
+# Fill goes back into every free site, as in the base's fill stage, which names a filler by its
+# row and site, so that the fill away from the patch comes back under its old names. Keeping the
+# old fill and filling only around the new cells left the sites of swept gates empty, and a row
+# with a gap breaks the wells (n-wells without a tap, WELL.W.1). The patch and the base's swaps
+# left RVT and SLVT cells, whose neighbours need fill of their flavor.
 set before [llength [$block getInsts]]
-# The patch and the base's swaps left RVT and SLVT cells, whose neighbours need fill of their flavor.
-filler_placement -prefix FILLER_eco_gap_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-puts "patch: [expr {[llength [$block getInsts]] - $before}] fill cells in the sites of swept gates"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set old_names 0
+foreach item $fillers {
+  if {[$block findInst [lindex $item 0]] ne "NULL"} {
+    incr old_names
+  }
+}
+puts "patch: [expr {[llength [$block getInsts]] - $before}] fill cells placed, $old_names of the [llength $fillers] old names among them"
 
 # Wires of every net with a new or lost pin
 set destroyed 0
