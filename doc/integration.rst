@@ -274,11 +274,8 @@ register map, the handshake and the rules for configuration changes during
 traffic are in :doc:`interface`.
 
 Release 1.3 adds ``INTENSITY_FLOOR`` at word address 0x07 (:doc:`interface`,
-sections "Intensity floor" and "Register map"). It goes in as an ECO on this
-layout and is not signed off yet, so the views described here are still
-those of release 1.2, in which a read of 0x07 returns 0 and a write to it is
-ignored. The ECO keeps the ports, pins, pin order and outline of release 1.2
-by its sign-off configuration, so its LEF is meant to equal this one.
+sections "Intensity floor" and "Register map"); see "Release 1.3" below. In
+release 1.2 a read of 0x07 returns 0 and a write to it is ignored.
 
 Scan
 ----
@@ -387,3 +384,81 @@ These figures rest on estimates and will move with real SRAM views.
   buffer, no port path ends at an SRAM pin (run ``signoff_e``).
 * The power of the SRAMs and, through it, the IR drop.
 * The SRAM layout, which the GDS does not contain.
+
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on the layout above: the same ports, pins, pin order,
+outline, placement of every kept cell and clock tree, signed off by
+``signoff/bhc_eco.toml`` (run ``eco_k``, ``runs/eco_k.rst``, built at commit
+``027f34d``, recorded at ``51e8f36``). Every figure in this section is run
+``eco_k``'s. The figures above stay those of release 1.2.
+
+**Register map.** ``INTENSITY_FLOOR`` at word address 0x07 is RW, resets to
+0 by ``rst_n`` only, and holds bits 11:0; a hit of lower intensity is
+removed before the hit list (:doc:`interface`, "Intensity floor"). At 0 the
+block behaves as release 1.2. Every other address is unchanged.
+
+**What changed in the views.** ``make eco`` writes them into
+``build/eco/flow/views``, with the same files and names as above.
+
+=====================  ==================================================
+File                   Change from release 1.2
+=====================  ==================================================
+``bhc.lef``            pins, outline and routing blockages the same; two
+                       more blockage rectangles, on the SLVT implant layers
+                       (``runs/eco_k.rst`` shows the diff)
+``bhc.gds``            the patch's cells, and every signal and clock net
+                       routed again (M2 to M7); the grid is the same
+``bhc.v``,             1,871 cells added and 1,038 removed; the 14 new
+``bhc_physical.v``     flops are in scan chain 0, which now has 1,514
+``bhc.spef``           extracted again from the new routing
+``bhc_slow.lib``,      written again, one corner a session; the same pins
+``bhc_fast.lib``       and arcs
+``bhc_func.sdc``,      unchanged
+``bhc_shift.sdc``
+=====================  ==================================================
+
+**Clocks.** Insertion from the models' clock arcs (``read_views``): ``clk``
+315.9 ps at SS and 194.1 ps at FF after a BUFx4 driver's input, against
+314.9 and 193.8 ps in release 1.2; ``reg_clk`` 58.2 and 34.7 ps. The clock
+plan of release 1.2 stays valid within 1 ps.
+
+**Timing.** The block's own worst slack at each port group, setup at SS and
+hold at FF, in ``func`` (``read_views`` on the delivered netlist, SPEF and
+SDC):
+
+======================  =======  ===============  ==============
+Ports (``func``)        Clock    Setup slack, SS  Hold slack, FF
+======================  =======  ===============  ==============
+stream inputs           clk      49.3 ps          24.3 ps
+stream outputs          clk      221.4 ps         55.6 ps
+``rec_ready``           clk      270.7 ps         44.1 ps
+``rec_valid``,          clk      169.2 ps         60.2 ps
+``rec_data``
+``cfg_*`` inputs        reg_clk  1,455.6 ps       14.8 ps
+``cfg_ack``,            reg_clk  1,612.9 ps       46.8 ps
+``cfg_rdata``
+scan inputs             both     315.1 ps         32.3 ps
+scan outputs            both     253.4 ps         43.7 ps
+======================  =======  ===============  ==============
+
+Inside the block, setup is +7.9 ps at SS (on the new ``slot_finished``
+compare) and hold +9.7 ps at FF in both modes, so the block keeps its own
+6 ps of hold for flat timing at the chip.
+
+**Power and IR drop** at TT on the sustained workload:
+
+=================  ==========
+Group              Power (mW)
+=================  ==========
+Clock              5.46
+Sequential         5.30
+Combinational      4.66
+Macros (SRAMs)     45.75
+Total              61.16
+=================  ==========
+
+The static drop is 7.94 mV (1.13%) on ``VDD`` and 11.35 mV (1.62%) on
+``VSS``, at the same places as in release 1.2, so the budget for the
+chip's grid above is unchanged.

@@ -416,6 +416,29 @@ repair, and we allow 2% of the cone for them. So the bound on
 the old logic of the changed registers are swept, and the fill around the
 patch is not counted.
 
+ECO stage
+~~~~~~~~~
+
+Synthesis of the patched RTL groups some register arrays otherwise than
+the frozen RTL's synthesis did. The 64 bits of ``slot_done`` (eight 8-bit
+words) are four 16-bit groups in the layout and two 32-bit groups in the
+new netlist, so that ``slot_done[1][0]`` is a bit of slot 2 in one and of
+slot 4 in the other. ``eco_cones.py`` pairs every bit of such an array by
+its place in the whole array, and stops unless each pair's next-state logic
+reads the same registers and ports in both netlists. It also writes the new
+netlist with those bits under the layout's names
+(``1_synth_layout_names.v``), which the ECO's sign-off compares with the
+final netlist, since its equivalence check pairs registers by name.
+
+The patch is placed with every start cell fixed, and fill then goes into
+every free site, as in the base's fill stage. The routing keeps no wire of
+release 1.2: every net is routed again from global routing on, with the
+placement, the power grid and the tree's cells kept. Routing only the nets
+that the patch touched, with the old wires kept, stopped five times when the
+router ripped up an untouched net whose pins then had no access point
+(``runs/eco_trials.rst``). The base's last-swap, final, GDS and view stages
+then run on the routed patch unchanged.
+
 Verification
 ------------
 
@@ -599,7 +622,8 @@ testbench with the twelve runs of ``design.json`` unchanged except that
 ``+test=floor +seed=13``, ``+test=floor_split +seed=14`` and ``+seed=16``,
 and ``+test=floor_reset +seed=15``. Run ``eco_function`` is
 ``signoff run signoff/bhc_eco.toml --only lock,design,bench,coverage,mutants``
-at commit ``c68ab05``.
+at commit ``c68ab05``. Run ``eco_k`` is the whole sign-off of the routed ECO
+(``runs/eco_k.rst``, built at commit ``027f34d``).
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +664,20 @@ at commit ``c68ab05``.
      - sign-off check ``mutants``
      - 30 of 30, control 19 of 20 (survivor 108, below)
      - ``eco_function``
+   * - Gate-level runs of the resynthesized and the final ECO netlist
+     - sign-off check ``gatesim``: the twelve runs of ``design.json`` (floor
+       at 0) on each netlist, from four start states; the four floor runs do
+       not run at gate level
+     - 24 of 24
+     - ``eco_k``
+   * - Final ECO netlist against the resynthesized netlist and the patched RTL
+     - sign-off checks ``equiv`` and ``rtl``
+     - pass, 6 of 6 items each
+     - ``eco_k``
+   * - The layout checks, timing, power and drop of the ECO
+     - the whole sign-off of ``signoff/bhc_eco.toml``
+     - ``SIGNOFF PASS bhc_eco: 29 passed``
+     - ``eco_k``
 
 Mutants
 ~~~~~~~

@@ -87,8 +87,8 @@ nets), keeps the placement, the power grid and the clock tree's cells, and
 routes the whole block again from global routing on, as the base's routing
 stages do, with the router's own pin access. That costs about a full
 detailed routing (2 h 9 min for release 1.2 on 14 threads), and
-``nets_rerouted`` counts every net. The fifth attempt of ``signoff_j`` and
-its result are in :doc:`eco_k`.
+``nets_rerouted`` counts every net. The fifth and sixth attempts and their
+sign-off are run ``eco_k`` (:doc:`eco_k`).
 
 The first ECO attempt of ``signoff_j`` stopped even earlier, in
 ``eco_cones.py`` (``merge.fetch_keep matches no register of the new

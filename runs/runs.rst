@@ -370,7 +370,7 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - :doc:`eco_trials`
    * - signoff_j
      - ``b9ef98e`` from an empty ``build/``; ECO at ``38cf732`` to ``6f3d757``
-     - release 1.2 rebuilt byte for byte and signed off; ECO routing open
+     - release 1.2 rebuilt byte for byte and signed off; ECO routing open (attempts 1 to 4; see ``eco_k``)
      - +29.1
      - 0
      - +8.8 (FF)
@@ -388,3 +388,13 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - -
      - verification table in ``doc/specification.rst``
+   * - eco_k
+     - ECO at ``d523e7d`` (attempt 5) and ``027f34d`` (attempt 6) on ``signoff_j``'s base; record ``51e8f36``
+     - release 1.3 routed and signed off (``SIGNOFF PASS bhc_eco``); attempt 5 failed on the function and the wells
+     - +7.9
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`eco_k`

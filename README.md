@@ -35,16 +35,50 @@ Every figure below comes from run `signoff_h`: one `make signoff` of commit `f93
 
 Power at TT, in mW: clock 5.45, sequential 5.27, combinational 4.52, SRAMs 45.75 (of 60.98; internal 40.09, switching 5.39, leakage 1.11, and the SRAM estimates on top). The SRAM parts rest on the specification's estimates (1.5 mW for each 128x64 stack bank, 2.1 mW for each 256x64 output half), so the total and the IR drop are estimates.
 
-## Release 1.3 in progress
+## Release 1.3
 
-Release 1.3 adds a programmable intensity floor, the register `INTENSITY_FLOOR` at word address 0x07, which removes hits weaker than the floor before they reach the hit list ([doc/interface.rst](doc/interface.rst), section "Intensity floor"). It goes in as a functional ECO on the layout of release 1.2, and it is not signed off yet. Release 1.2 stays the release, and every figure in the table above is release 1.2's.
+Release 1.3 adds a programmable intensity floor, the register `INTENSITY_FLOOR` at word address 0x07, which removes hits weaker than the floor before they reach the hit list ([doc/interface.rst](doc/interface.rst), section "Intensity floor"). It goes in as a functional ECO on the layout of release 1.2, signed off by `signoff/bhc_eco.toml` against the same locked limits: run `eco_k` ([runs/eco_k.rst](runs/eco_k.rst)), the ECO stage of commit `027f34d` on the release 1.2 database that run `signoff_j` rebuilt byte for byte from an empty `build/`, recorded at commit `51e8f36`:
 
-- The frozen RTL, model, testbench, case generator and flow stay as they are, so `make` still rebuilds release 1.2. The change is a set of patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`. The change was reviewed before the RTL patch, and [doc/design_review.rst](doc/design_review.rst) keeps the nine faults that the review showed, each with its test.
-- `signoff/bhc_eco.toml` signs off the patched copy against the same locked limits, with a `[frozen]` table that keeps release 1.2's ports, pins, pin order, outline, placement and clock tree, and with goals of its own (hold at least 6 ps, no cell moved, at most 1,897 cells added, a bound that the specification derives from the synthesized cones). Its function checks pass, and CI runs them beside the base's: the twelve runs of release 1.2 at floor 0, four floor runs, 99.3% of lines, and 30 of 30 mutants with 19 of 20 in control (run `eco_function`, commit `c68ab05`).
-- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets that the layout already has), sweeps the 1,038 gates left without a load, places the new cells beside their logic with every start cell fixed, clocks the new flops from the nearest leaf of their own clock, stitches them into the scan chain of the nearest flop and repairs the patch alone. This stage runs and meets the `[frozen]` goals at placement: 1,871 cells added and none moved, by the sign-off command's `frozen` check on the patch database of run `eco_trial_b` (commit `b18d06d`), whose patch stage `signoff_j` repeated line for line at `7859c2e` (`runs/signoff_j.rst`, with a picture of the patch area).
-- Detailed routing of the patch is still open. Four routings (runs `eco_trial_a`, `eco_trial_b` and attempts 2 and 3 of `signoff_j`, commits `b18d06d` to `22b024b`) stopped with DRT-1231 on flop scan-enable pins of nets that the patch does not touch (`runs/eco_trials.rst`). A fifth (`signoff_j` attempt 4, commit `6f3d757`), which routes every scan-enable net again, lost the access point of a flop's D pin in its second pass, so routing the patch is open.
+```
+SIGNOFF PASS bhc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+```
+
+![Routed layout of release 1.3, run eco_k](runs/eco_k.png)
+
+![Patch area of release 1.3 with the new cells highlighted, run eco_k](runs/eco_k_patch.png)
+
+Targets of release 1.3 (run `eco_k`, commit `027f34d`; release 1.2's figures in the table above):
+
+| Target | Specification | Measured |
+|---|---|---|
+| Main clock at SS, 5% OCV, 30 ps uncertainty | 937.5 MHz, setup slack >= 0 | +7.9 ps, extracted, `func` (`stack.leaf_slot[2]` to `merge.slot_finished[0]`); +376.3 ps in `shift` |
+| Hold at FF, 8 ps uncertainty | >= 0; the block's own margin >= 6 ps | +9.7 ps, both modes (`output_stage.read_pointer[7]` to an SRAM address pin) |
+| Insertion rate, floor at 0 | >= 1.0 hit per cycle | 240 hits in 240 cycles |
+| Box result to next-node request | <= 5 cycles | 4 cycles |
+| Outline, pins, pin order, placement, clock tree | those of release 1.2 (`[frozen]`) | unchanged; LEF equal but for two SLVT implant blockages |
+| ECO size (goals) | `cells_added` <= 1,897, `cells_moved` 0 | 1,871 added, 1,038 removed, 0 resized, 0 moved; 31,605 nets rerouted |
+| Size | about 48,000 placed cells | 48,018 |
+| SLVT share | <= 25% of cells | 16 cells (0.03%) |
+| Clock-pin slew at TT | <= 60 ps | 56.0 ps |
+| Port-register skew at SS | <= 53.3 ps | 18.1 ps |
+| Clock tree of `clk` at SS (our targets) | insertion <= 350 ps, skew <= 60 ps | 343.3 ps, 43.1 ps |
+| Power at the sustained workload | (sizes the chip's grid) | 61.16 mW |
+| Static IR drop | <= 2% per rail | VDD 7.94 mV (1.13%), VSS 11.35 mV (1.62%) |
+| DRC, LVS, equivalence, gate-level runs | pass | pass (gate-level 24 of 24, equivalence with the resynthesized netlist) |
+| Function | bench, coverage, mutants | 16 of 16 runs, 99.3% of lines, 30 of 30 mutants (control 19 of 20) |
+
+Our own checks on the ECO's database (`scripts/own_checks.sh --eco`, run `eco_k`): `6 passed, 0 failed` (scan shift through all eight chains with chain 0 at 1,514 flops, the four-state reset run, `scan_en` from shift to capture, the clock tree, the SLVT share and the outline; clock-pin slew, port skew and IR drop are the sign-off's own checks above).
+
+### Changes from release 1.2
+
+- `INTENSITY_FLOOR` (0x07, RW, reset 0 by `rst_n` only, bits 11:0). A hit below the floor is accepted and then removed: it neither inserts nor merges, is not counted in `HITS_DROPPED`, and still counts towards its beam's completion. With the floor at 0 the block behaves as release 1.2. The review of the change and its nine findings are rows F1 to F9 of [doc/design_review.rst](doc/design_review.rst).
+- The frozen RTL, model, testbench, case generator and flow are unchanged, so `make` still rebuilds release 1.2. The change is the patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`, with four more bench runs (`test=floor`, `floor_split` twice, `floor_reset`).
+- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets of the layout), sweeps 1,038 dead gates, places the new cells beside their logic with every start cell fixed, clocks the new flops from leaves of their own clock, puts them into scan chain 0 (now 1,514 flops), repairs the patch alone, fills every free site and routes the whole block again (the base's routing of only the changed nets lost pin access on untouched nets, `runs/eco_trials.rst`). The base's last swaps, final, GDS and view stages then run unchanged.
+- The views in `build/eco/flow/views` keep release 1.2's pins and outline; the netlists, GDS, SPEF and timing models are new ([doc/integration.rst](doc/integration.rst), section "Release 1.3").
 
 To build release 1.2 alone: `make final` (or `make signoff` for it and its sign-off). To build release 1.3 on top of it: `make eco` (through GDS and views in `build/eco/flow`) and `make eco-signoff`. `make signoff` runs both.
+
+Not yet done for release 1.3: one `make signoff` from an empty `build/` for both configurations (the ECO ran on the base of run `signoff_j`, which was rebuilt from empty), and a second build to show that the ECO repeats exactly.
 
 ## Changes from release 1.1
 
