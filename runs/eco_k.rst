@@ -133,7 +133,10 @@ Sign-off
     SIGNOFF PASS bhc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its figures are the ``bhc_eco`` rows of ``runs/signoff.csv`` (commit
-``51e8f36``). @@RELEASE@@
+``51e8f36``). ``signoff run signoff/bhc_eco.toml --release`` on the same
+build, with those rows, compared the record too::
+
+    SIGNOFF PASS bhc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``[frozen]`` against its goals:
 

@@ -43,6 +43,8 @@ Release 1.3 adds a programmable intensity floor, the register `INTENSITY_FLOOR` 
 SIGNOFF PASS bhc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
+and `signoff run signoff/bhc_eco.toml --release` on the same build, with the record: `SIGNOFF PASS bhc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+
 ![Routed layout of release 1.3, run eco_k](runs/eco_k.png)
 
 ![Patch area of release 1.3 with the new cells highlighted, run eco_k](runs/eco_k_patch.png)
