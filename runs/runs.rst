@@ -398,3 +398,23 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 20,944
      - :doc:`eco_k`
+   * - eco_patch_check
+     - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
+     - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6
+     - -6.2 (placement estimate)
+     - -6.2
+     - -8.1 (FF, estimate)
+     - -
+     - -
+     - 20,944
+     - :doc:`eco_k`
+   * - eco_plant_ack
+     - ``d523e7d``, scratch, patched RTL with a planted late floor
+     - ``test=floor_reset`` seed 15 fails at 18 cycles of delay, passes at 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/design_review.rst``, row F2

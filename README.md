@@ -75,7 +75,7 @@ Our own checks on the ECO's database (`scripts/own_checks.sh --eco`, run `eco_k`
 
 - `INTENSITY_FLOOR` (0x07, RW, reset 0 by `rst_n` only, bits 11:0). A hit below the floor is accepted and then removed: it neither inserts nor merges, is not counted in `HITS_DROPPED`, and still counts towards its beam's completion. With the floor at 0 the block behaves as release 1.2. The review of the change and its nine findings are rows F1 to F9 of [doc/design_review.rst](doc/design_review.rst).
 - The frozen RTL, model, testbench, case generator and flow are unchanged, so `make` still rebuilds release 1.2. The change is the patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`, with four more bench runs (`test=floor`, `floor_split` twice, `floor_reset`).
-- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets of the layout), sweeps 1,038 dead gates, places the new cells beside their logic with every start cell fixed, clocks the new flops from leaves of their own clock, puts them into scan chain 0 (now 1,514 flops), repairs the patch alone, fills every free site and routes the whole block again (the base's routing of only the changed nets lost pin access on untouched nets, `runs/eco_trials.rst`). The base's last swaps, final, GDS and view stages then run unchanged.
+- The ECO stage (`flow/eco`) resynthesizes the patched RTL with the base's script, copies the cones of the 170 changed and 14 new registers into the routed database (1,830 gates, cut at 624 nets of the layout), sweeps 1,038 dead gates, places the new cells beside their logic with every start cell fixed, clocks the new flops from leaves of their own clock, puts them into scan chain 0 (now 1,514 flops; run `eco_k`, commit `027f34d`), repairs the patch alone, fills every free site and routes the whole block again (the base's routing of only the changed nets lost pin access on untouched nets, `runs/eco_trials.rst`). The base's last swaps, final, GDS and view stages then run unchanged.
 - The views in `build/eco/flow/views` keep release 1.2's pins and outline; the netlists, GDS, SPEF and timing models are new ([doc/integration.rst](doc/integration.rst), section "Release 1.3").
 
 To build release 1.2 alone: `make final` (or `make signoff` for it and its sign-off). To build release 1.3 on top of it: `make eco` (through GDS and views in `build/eco/flow`) and `make eco-signoff`. `make signoff` runs both.
