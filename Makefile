@@ -4,10 +4,10 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 THREADS ?= $(shell sed -n 's/^THREADS ?= *//p' flow/config.mk)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_RESULTS := build/flow/results
+FLOW_RESULTS := build/eco/flow/results
 
 .PHONY: ci test model-test bench elaborate function early place check-floorplan model model-planted own-checks own-checks-planted final signoff clean
-.PHONY: eco-source eco-function eco eco-signoff
+.PHONY: eco-source eco-function base-final base-signoff
 
 # CI: everything that runs on every landing
 ci: model-test elaborate function eco-function place check-floorplan early
@@ -26,10 +26,10 @@ bench:
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_CELLS := read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
-elaborate:
+elaborate: eco-source
 	@mkdir -p build/elaborate
 	@for beams in 6 7 8 12; do \
-	  yosys -q -l build/elaborate/beams_$$beams.log -p "$(KIT_CELLS) read_slang -G BEAMS=$$beams --top bhc $(RTL); hierarchy -check -top bhc; flatten; stat" >/dev/null \
+	  yosys -q -l build/elaborate/beams_$$beams.log -p "$(KIT_CELLS) read_slang -G BEAMS=$$beams --top bhc $(ECO_RTL); hierarchy -check -top bhc; flatten; stat" >/dev/null \
 	    || { echo "elaborate: BEAMS=$$beams failed"; exit 1; }; \
 	  banks=$$(grep -E '^\s+[0-9]+\s+.*fakeregfile_128x64' build/elaborate/beams_$$beams.log | tail -1 | awk '{print $$1}'); \
 	  echo "elaborate: BEAMS=$$beams passed, $$banks stack banks"; \
@@ -40,8 +40,8 @@ elaborate:
 function:
 	signoff run signoff/bhc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-# Release 1.3 is an ECO on release 1.2. Its RTL, model, testbench and case generator are the
-# frozen files with the patches in eco/ applied, in a copy under build/eco/src.
+# From release 1.3 on, the RTL, model, testbench and case generator are the frozen files of
+# release 1.2 with the patches in eco/ applied, in a copy under build/eco/src.
 ECO_SOURCE := build/eco/src
 eco-source:
 	rm -rf $(ECO_SOURCE)
@@ -55,56 +55,50 @@ eco-source:
 eco-function: eco-source
 	signoff run signoff/bhc_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_function
 
+# The whole flow on the patched RTL, in build/eco/flow
+ECO_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+RELEASE_FLOW = $(MAKE) -C flow BUILD=$(CURDIR)/build/eco/flow RTL_FILES="$(ECO_RTL)" THREADS=$(THREADS)
+
 # Physical flow through detailed placement
-place:
-	$(MAKE) -C flow place THREADS=$(THREADS)
+place: eco-source
+	$(RELEASE_FLOW) place
 
 check-floorplan: place
-	$(MAKE) -C flow check THREADS=$(THREADS)
+	$(RELEASE_FLOW) check
 
 # Constraints and taps on the placed database
 early: place
-	signoff run signoff/bhc.toml --early $(FLOW_RESULTS)/3_3_detail_place.odb -j $(THREADS) --out build/signoff/early
+	signoff run signoff/bhc_eco.toml --early $(FLOW_RESULTS)/3_3_detail_place.odb -j $(THREADS) --out build/signoff/early
 
-# Layout through GDS, with the final netlist and the power sources of IR drop
-final:
-	$(MAKE) -C flow final THREADS=$(THREADS)
+# Layout through GDS, with the final netlist, the views and the power sources of IR drop
+final: eco-source
+	$(RELEASE_FLOW) final
 
 # The project's own sign-off checks on the final database, beside the signoff command
 OWN_DATABASE ?=
 own-checks:
-	scripts/own_checks.sh $(OWN_DATABASE)
+	scripts/own_checks.sh --eco $(OWN_DATABASE)
 
 # Every own check on its planted fault, where each one must fail
 own-checks-planted:
-	scripts/own_checks.sh --plant $(OWN_DATABASE)
+	scripts/own_checks.sh --eco --plant $(OWN_DATABASE)
 
-# The same checks on the release 1.3 ECO, and on their planted faults there
-.PHONY: own-checks-eco own-checks-eco-planted
-OWN_ECO_DATABASE ?=
-own-checks-eco:
-	scripts/own_checks.sh --eco $(OWN_ECO_DATABASE)
-
-own-checks-eco-planted:
-	scripts/own_checks.sh --eco --plant $(OWN_ECO_DATABASE)
-
-# Release 1.3: the ECO on the layout of release 1.2, through GDS and the views
-eco: final eco-source
-	$(MAKE) -C flow/eco THREADS=$(THREADS)
-
-# Everything from a clean checkout to GDS, then the whole sign-off and the own checks, first of
-# release 1.2 and then of the ECO on it. A miss fails unless signoff/pending lists it.
+# Everything from a clean checkout to GDS, then the whole sign-off and the own checks. A miss
+# fails unless signoff/pending lists it.
 signoff: final
-	status=0; \
-	signoff run signoff/bhc.toml -j $(THREADS) || status=1; \
-	scripts/own_checks.sh || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
-
-eco-signoff: eco
 	status=0; \
 	signoff run signoff/bhc_eco.toml -j $(THREADS) || status=1; \
 	scripts/own_checks.sh --eco || status=1; \
+	exit $$status
+
+# Release 1.2, the frozen RTL alone, in build/flow. make signoff does not build it.
+base-final:
+	$(MAKE) -C flow final THREADS=$(THREADS)
+
+base-signoff: base-final
+	status=0; \
+	signoff run signoff/bhc.toml -j $(THREADS) || status=1; \
+	scripts/own_checks.sh || status=1; \
 	exit $$status
 
 # Murphi models, outside CI
@@ -122,16 +116,6 @@ clean:
 .PHONY: record-extras
 record-extras:
 	@test -n "$(RUN)" || { echo "record-extras: RUN must name the run record"; exit 1; }
-	scripts/worst_paths.py build/signoff/bhc runs/$(RUN)_paths.txt
+	scripts/worst_paths.py build/signoff/bhc_eco runs/$(RUN)_paths.txt
 	ODB=$(FLOW_RESULTS)/6_final.odb PNG=runs/$(RUN).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 	ODB=$(FLOW_RESULTS)/6_final.odb PNG=runs/$(RUN)_grid.png GRID=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-
-# The same for the ECO build, with a picture of the patch area
-.PHONY: record-extras-eco
-ECO_RESULTS := build/eco/flow/results
-record-extras-eco:
-	@test -n "$(RUN)" || { echo "record-extras-eco: RUN must name the run record"; exit 1; }
-	scripts/worst_paths.py build/signoff/bhc_eco runs/$(RUN)_paths.txt
-	ODB=$(ECO_RESULTS)/6_final.odb PNG=runs/$(RUN).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-	ODB=$(ECO_RESULTS)/6_final.odb ADDED=$(ECO_RESULTS)/eco_added.txt PNG=runs/$(RUN)_patch.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit scripts/eco_picture.tcl

@@ -13,6 +13,15 @@
  """
  
  RANGE_BITS = 24
+@@ -14,7 +15,7 @@
+ LIST_SIZE = 8
+ STACK_ENTRIES = 17
+ RAYS_PER_BEAM = 8
+-COUNT_MODULUS = 2**16
++COUNT_MODULUS = 2**32
+ 
+ MODE_FIRST = 0
+ MODE_STRONGEST = 1
 @@ -41,6 +42,9 @@
  
  ABSENT = (0, 0)
@@ -94,7 +103,43 @@
          return dropped
 --- a/model/test_bhc_model.py
 +++ b/model/test_bhc_model.py
-@@ -581,3 +581,166 @@
+@@ -497,23 +497,30 @@
+     assert beam.entries == [(meters(81), 20)] + [(meters(81 + k), 19 - k) for k in range(1, 8)]
+ 
+ 
+-def test_beam_counts_wrap_at_sixteen_bits():
++def test_beam_waits_for_sixty_five_thousand_five_hundred_thirty_six_hits():
+     beam = bhc.Beam(1, bhc.RANGE_MAX, bhc.MODE_ALL)
+     total = 257 * 255 + 1
+     for _ in range(257):
+         beam.leaf(255)
+     beam.leaf(1)
+-    finish_subrays(beam, 7)
+-    assert beam.leaf_sum == total % 2**16
++    finish_subrays(beam, 8)
++    assert beam.leaf_sum == 2**16
++    assert not beam.finished()
+     for _ in range(total - 1):
+         beam.hit(0, 0)
+-    beam.subray_done()
+     assert not beam.finished()
+     beam.hit(0, 0)
+-    assert beam.hits == total % 2**16
++    assert beam.hits == total
+     assert beam.finished()
+ 
+ 
++def test_beam_counts_wrap_at_thirty_two_bits():
++    beam = bhc.Beam(1, bhc.RANGE_MAX, bhc.MODE_ALL)
++    beam.leaf_sum = 2**32 - 1
++    beam.leaf(1)
++    assert beam.leaf_sum == 0
++
++
+ def test_beam_events_after_finish_are_protocol_errors():
+     beam = bhc.Beam(1, 0, bhc.MODE_ALL)
+     finish_subrays(beam, 8)
+@@ -581,3 +588,166 @@
                  kept = before[:7] if dropped else before
                  assert (hit_range, intensity) in entries
                  assert [entry for entry in entries if entry != (hit_range, intensity)] == kept

@@ -5,8 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # With --plant every check runs on its planted fault, and each one must fail.
-# With --eco the checks run on the release 1.3 ECO, whose outline is the base's, so
-# outline.tcl still takes its floorplan database from build/flow/results.
+# With --eco the checks run on the released design, the RTL with the patches of eco/,
+# in build/eco/flow. Without it they run on release 1.2 in build/flow.
 plant=""
 results=build/flow/results
 OUT=build/own/own_checks
@@ -20,6 +20,7 @@ while [ $# -gt 0 ]; do
       CHECK_PREFIX=eco_
       DESIGN_JSON=eco/design.json
       SIGNOFF_PARASITICS=build/signoff/bhc_eco/parasitics
+      export FLOORPLAN_DB=$results/2_4_pdn.odb
       ;;
     *) break ;;
   esac
