@@ -177,7 +177,7 @@ The block owns ``BEAMS`` slots. A slot is free, active or closing.
    the last leaf-closed result of the beam.
 5. The beam is finished when every one of its eight sub-rays is finished and
    the number of its hits that have passed the insert-merge step equals the
-   sum of the counts of its leaf-closed results (both counted modulo 2^16).
+   sum of the counts of its leaf-closed results (both counted modulo 2^32).
    From release 1.3 a hit removed by the intensity floor counts as one that
    has passed the insert-merge step. The block then writes one return record
    and sends one slot-free request for the slot.
@@ -313,6 +313,9 @@ The port uses a four-phase handshake on ``reg_clk``.
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. The requester raises ``cfg_req`` again only once ``cfg_ack`` is 0.
 
+Each rise of ``cfg_req`` is one access, which the block performs at most once
+and acknowledges at most once, however long ``cfg_req`` stays 1.
+
 ``cfg_ack`` and ``cfg_rdata`` change only on rising edges of ``reg_clk``.
 With both clocks at their nominal rates an access takes about five
 ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. ``cfg_rdata`` is 0 while
@@ -405,7 +408,11 @@ discarded as a protocol error.
 
 A register access in progress is aborted. ``cfg_ack`` is 0 from the third
 ``reg_clk`` edge after ``rst_n`` falls until the domain is out of reset. An
-access whose ``cfg_req`` is still 1 after that is performed then.
+access for which ``cfg_ack`` has not risen by then, and whose ``cfg_req`` is
+still 1, is performed after the reset. An access for which ``cfg_ack`` has
+risen is not performed again. If its ``cfg_req`` is held through the reset,
+``cfg_ack`` stays 0 until ``cfg_req`` falls, and the next access begins at
+the next rise of ``cfg_req``.
 
 From release 1.3 ``rst_n`` also sets ``INTENSITY_FLOOR`` to 0. A write of the
 floor that was aborted by ``rst_n`` and whose ``cfg_req`` is still 1 is
