@@ -253,7 +253,8 @@ output banks at ``rst_n``. Records already transferred are complete.
 ``reg_rst_n`` affects only the register port. The configuration registers
 keep their values.
 
-Each reset must be held low for at least 16 ns with both clocks running.
+Each reset must be held low for at least its minimum length, given in
+:doc:`interface`, with both clocks running.
 The resets may be asserted together or alone, and released in either order.
 After ``rst_n`` rises, ``box_ready`` and ``hit_ready`` rise within four
 ``clk`` cycles, and a register request raised after ``reg_rst_n`` rises is
@@ -269,9 +270,8 @@ Registers
 ---------
 
 The register port uses a four-phase request and acknowledge handshake on
-``reg_clk``, and an access takes about five ``reg_clk`` cycles. The
-register map, the handshake and the rules for configuration changes during
-traffic are in :doc:`interface`.
+``reg_clk``. The register map, the handshake with its access time and the
+rules for configuration changes during traffic are in :doc:`interface`.
 
 Release 1.3 adds ``INTENSITY_FLOOR`` at word address 0x07 (:doc:`interface`,
 sections "Intensity floor" and "Register map"); see "Release 1.3" below. In

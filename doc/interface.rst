@@ -120,7 +120,7 @@ Triangle hit (``hit_data``, 96 bits)
 =========  ===========  ====================================================
 95:43      reserved
 42:39      slot         beam slot
-38:36      ray          ray within the beam
+38:36      ray          ray within the beam, not read by the block
 35:12      range        distance, 2^-15 m units
 11:0       intensity
 =========  ===========  ====================================================
@@ -204,7 +204,10 @@ holds 17 entries is dropped (the farther child is lost) and sets the sticky
 stack-overflow flag. The nearer child is still requested.
 
 Requests of different sub-rays may leave in any order. The requests of one
-sub-ray leave in the order of its box results. A request counts as sent from
+sub-ray leave in the order of its box results. Waiting requests leave in
+round-robin order over the slots and, within a slot, over its rays and its
+slot-free request, so each leaves within 9 x ``BEAMS`` transfers on
+``node_data``. A request counts as sent from
 the edge at which it moves, so a box result that moves on that same edge is
 accepted. The same holds for a beam start that moves on the edge at which
 its slot's slot-free request moves.
@@ -221,7 +224,9 @@ sticky flag. They never change the state of another sub-ray or beam.
 * An inner-node or leaf-closed result for a sub-ray that has no request
   outstanding (sent on ``node_data`` and not yet answered).
 * A triangle hit for a slot that is not active, or with a slot of ``BEAMS``
-  or more. A hit that arrives after its beam has finished is such a hit.
+  or more. A hit that arrives after its beam has finished is such a hit. A
+  beam has finished from the ``clk`` edge after the one at which its last box
+  result or counted hit moves.
 
 Hit list
 --------
@@ -290,8 +295,9 @@ When a beam finishes, its record is built from the final list.
 
 The beam's return mode selects which returns are present: 0 first only,
 1 strongest only, 2 last only, 3 all three. A beam with an empty list has no
-return present. Records leave in the order in which their beams finish,
-which is free between beams.
+return present. Records leave in the order in which their beams finish.
+The order among beams that finish at one edge, or while the output stage is
+full, is free.
 
 While ``rec_ready`` is low, records of finished beams are stored until the
 output stage is full. From an idle block that takes 260 or 261 records (three
@@ -305,8 +311,9 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``.
 
-1. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then
-   raises ``cfg_req``. It holds all four until ``cfg_ack`` is 1.
+1. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` on the
+   edge at which it raises ``cfg_req``, or earlier, and then holds all four
+   until ``cfg_ack`` is 1.
 2. The block performs the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the same edge and
    stays stable while ``cfg_ack`` is 1.
@@ -317,9 +324,9 @@ Each rise of ``cfg_req`` is one access, which the block performs at most once
 and acknowledges at most once, however long ``cfg_req`` stays 1.
 
 ``cfg_ack`` and ``cfg_rdata`` change only on rising edges of ``reg_clk``.
-With both clocks at their nominal rates an access takes about five
-``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. ``cfg_rdata`` is 0 while
-``cfg_ack`` is 0.
+An access takes 5 to 7 ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack`` at
+the nominal clocks, and at most 7 ``reg_clk`` cycles plus 8 ``clk`` cycles at
+other rates. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -337,8 +344,9 @@ Address  Name                 Type  Reset       Fields
 0x01     ``MODE``             RW    0x00000003  1:0 return mode
 0x02     ``FLAGS``            W1C   0x00000000  0 stack overflow, 1 box protocol
                                                 error, 2 hit protocol error
-0x03     ``STATUS``           RO    see text    11:0 slot busy (active or
-                                                closing), 27:24 ``BEAMS``
+0x03     ``STATUS``           RO    see text    11:0 slot busy, from the beam
+                                                start until its record is
+                                                written, 27:24 ``BEAMS``
 0x04     ``BEAMS_DONE``       RO    0           count of return records written
 0x05     ``HITS_DROPPED``     RO    0           count of entries dropped from a
                                                 full list
@@ -350,8 +358,9 @@ Address  Name                 Type  Reset       Fields
                                                 `Intensity floor`_)
 =======  ===================  ====  ==========  ===================================
 
-Bits outside the listed fields read 0. Writing a 1 to a ``FLAGS`` bit clears
-it. A flag set in the same cycle as the clear stays set. The counters are 32
+A read shows every input accepted at least 24 ``clk`` cycles before
+``cfg_req`` rises. Bits outside the listed fields read 0. Writing a 1 to a
+``FLAGS`` bit clears it. A flag set in the same cycle as the clear stays set. The counters are 32
 bits and wrap. A box result and a hit discarded as protocol errors in the
 same cycle count 2.
 
@@ -384,7 +393,8 @@ its own domain by a two-stage reset synchronizer, whose output falls at once
 and rises on the second rising clock edge after the pin rises. Each reset
 also reaches the other domain through a two-flop synchronizer on both edges,
 where it clears only the register-port handshake state. Both clocks must run
-during a reset.
+during a reset. Outside reset either clock may stop; a register access
+completes once both run again.
 
 ``rst_n`` (the ``clk`` domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,8 +403,9 @@ A reset of the ``clk`` domain drops every beam in flight, empties every
 stack, list and output bank, clears all requests waiting in the dispatcher
 and sets every register to its reset value. ``box_ready`` and ``hit_ready``
 fall as ``rst_n`` falls and ``node_valid`` and ``rec_valid`` are 0 from the
-first ``clk`` edge in reset, so no stream transfer takes place while the
-domain is in reset. ``box_ready`` and ``hit_ready`` rise again within four
+first ``clk`` edge in reset. A request or record offered before that edge
+moves at it if its ready is 1, and none moves after it until the domain
+leaves reset. ``box_ready`` and ``hit_ready`` rise again within four
 ``clk`` cycles after ``rst_n`` rises, and a record offered earlier waits for
 them. The block then sends one slot-free request for every slot. The first
 of them moves at least one edge after the edge at which ``box_ready`` and
@@ -429,6 +440,8 @@ not affected. ``cfg_ack`` and ``cfg_rdata`` are 0 from the first ``reg_clk``
 edge in reset. A write that was in progress either takes effect whole or not
 at all, and no partial value is ever seen. A request raised at any time
 after ``reg_rst_n`` rises is performed once both domains are out of reset.
+The requester is reset with its domain: ``cfg_req`` is 0 from the first
+``reg_clk`` edge at which ``reg_rst_n`` is low until it rises.
 
 From release 1.3 this includes ``INTENSITY_FLOOR``, which ``reg_rst_n`` keeps.
 A write of the floor that is cut by ``reg_rst_n`` takes effect whole or not
@@ -439,17 +452,19 @@ the value that a read returns afterwards.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 16 ns, which covers four cycles of
-``reg_clk`` and 15 cycles of ``clk``. This is long enough for the gated
-clocks (one ``clk`` cycle for the gate latch and one for the flops), the
-two-flop synchronizer of the reset in the other domain (three cycles of the
-other clock) and the handshake state behind it.
+Each reset must be held low for at least 16 ns, and for at least four
+``reg_clk`` cycles and 15 ``clk`` cycles where a clock runs slower than
+rated. This is long enough for the gated clocks (one ``clk`` cycle for the
+gate latch and one for the flops), the two-flop synchronizer of the reset in
+the other domain (three cycles of the other clock) and the handshake state
+behind it.
 
 Latency
 -------
 
-Without contention, a next-node request leaves at most 5 cycles after the
-box result that caused it. The count is taken from the rising edge of
+Without contention, that is with no other request waiting to leave on
+``node_data`` and ``node_ready`` held at 1, a next-node request leaves at
+most 5 cycles after the box result that caused it. The count is taken from the rising edge of
 ``clk`` at which the box result moves to the first edge at which the request
 moves with ``node_ready`` held at 1. Seven of the eight root requests of a
 beam start wait for the dispatcher and count as contended.

@@ -63,11 +63,11 @@ is synchronous on both edges, and there clears only the handshake state.
 An asynchronous assertion across the domains would change the inputs of
 the other domain's handshake flops at any phase of its clock.
 
-The minimum reset length of 16 ns follows from the slowest chain. A reset
-of ``rst_n`` must reach the ``reg_clk`` side through its synchronizer,
-which takes up to three ``reg_clk`` cycles (12 ns), and the ``clk`` side
-needs two ``clk`` cycles for the gate latch and the flops behind it. Four
-``reg_clk`` cycles cover both with a cycle to spare.
+The minimum reset length in :doc:`interface` follows from the slowest
+chain. A reset of ``rst_n`` must reach the ``reg_clk`` side through its
+synchronizer, which takes up to three ``reg_clk`` cycles (12 ns), and the
+``clk`` side needs two ``clk`` cycles for the gate latch and the flops
+behind it. Four ``reg_clk`` cycles cover both with a cycle to spare.
 
 Units and pipeline
 ------------------
@@ -534,10 +534,10 @@ Run              What ran
      - ``+test=reset_both +seed=10``, and the first reset of every run
      - pass
      - ``signoff_h``
-   * - Each reset at its minimum length of 16 ns
+   * - Each reset at its minimum length
      - the three reset runs: the first reset, two of the three resets in
        traffic, about half of the ``reg_rst_n`` pulses and every third pulse of the
-       sweep below last exactly 16 ns
+       sweep below last exactly the minimum length
      - pass
      - ``signoff_h``
    * - Resets from a random start state
