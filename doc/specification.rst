@@ -63,6 +63,14 @@ is synchronous on both edges, and there clears only the handshake state.
 An asynchronous assertion across the domains would change the inputs of
 the other domain's handshake flops at any phase of its clock.
 
+A reset of the ``clk`` domain alone returns the port side to idle while the
+requester may still hold ``cfg_req`` at 1 after its acknowledge. One flop on
+the port side, ``request_served``, is set when ``cfg_ack`` rises, cleared only
+when ``cfg_req`` is 0 or by ``reg_rst_n``, and keeps the port from taking a
+request while it is set. An acknowledged access is therefore never performed
+a second time, and an access that the reset cut before its acknowledge is
+still performed once the domain is back.
+
 The minimum reset length in :doc:`interface` follows from the slowest
 chain. A reset of ``rst_n`` must reach the ``reg_clk`` side through its
 synchronizer, which takes up to three ``reg_clk`` cycles (12 ns), and the
@@ -181,8 +189,8 @@ bypass selects (``fetch_bypass`` and ``bounds_bypass``) are formed from
 ``loop_accept``, so a bypass is taken only behind a kept hit of the same
 beam. A second term, ``drop_accept``, is ``loop_drop`` with the same slot
 tests as ``loop_accept`` (slot legal, active and not finished). It counts the
-removed hit into its slot's hit count, and a removed hit that fails these
-tests raises the hit protocol error, as a kept hit does. The slot hit
+removed hit against its slot's pending hits, and a removed hit that fails
+these tests raises the hit protocol error, as a kept hit does. The pending
 counts, finished flags and ``hit_error`` are on the free clock, so no clock
 gate's enable changes. A hit accepted at edge A stays in the ingress
 register until edge A+1, at which ``fetch_keep`` samples the compare. The
@@ -201,8 +209,17 @@ Beam completion and output
 
 Each slot is free, active or closing. A beam is finished when all eight
 sub-rays are finished and the number of hits that have left the loop equals
-the sum of its leaf counts. From release 1.3 a hit removed by the intensity
-floor counts too, through ``drop_accept``, although it writes nothing. The
+the sum of its leaf counts. A hit removed by the intensity floor counts too,
+through ``drop_accept``, although it writes nothing. Each slot keeps one
+32-bit count of its pending hits, the leaf counts less the hits, so both
+sums are taken modulo 2^32. An intersection unit would have to hold back
+2^32 hits of one beam, over four seconds at one hit per cycle, to finish a
+beam early. The finished flag needs the pending count's next value to be
+zero. That test must not wait for the 32-bit carry chain, because
+``loop_accept`` closes the insert-merge loop and arrives late, so it is
+taken from the bits of the two operands directly (a sum is zero exactly when
+each bit of ``a ^ b`` equals ``a | b`` one bit down), once for a cycle with
+a hit and once without, and ``loop_accept`` selects between them last. The
 slot then turns closing, so completion fires once, and the classifier reads
 the final list. Once the record is written to the output bank, the slot's
 list and counts are cleared and the dispatcher sends the slot-free request.
@@ -375,25 +392,33 @@ to 8 (commit ``3a674ce``) because the balanced clock tree left 42,830 placed
 cells at 7, 10.8% under the size target, and ``runs/size_beams.rst`` gives
 the counts.
 
-Release 1.3 ECO
----------------
+Patched RTL and releases
+------------------------
 
-Release 1.3 adds the intensity floor (:doc:`interface`, section "Intensity
-floor"). It goes into the block as a functional ECO on the routed layout of
-release 1.2. The frozen RTL, model, testbench and case generator stay as
-they are, so that ``make`` still rebuilds release 1.2. The changes to them
+Release 1.3 added the intensity floor (:doc:`interface`, section "Intensity
+floor"), and release 1.4 adds two repairs: the ``request_served`` flop of
+the register port and the 32-bit pending-hit count of each slot
+(`Clocks, resets and modes`_ and `Beam completion and output`_). The frozen
+RTL, model, testbench and case generator of release 1.2 stay as they are,
+so that ``make base-final`` still rebuilds release 1.2. The changes to them
 are patches in ``eco/`` (``rtl.patch``, ``model.patch``, ``testbench.patch``
 and ``cases.patch``), which the Makefile applies to a copy under
-``build/eco/src``. The ECO stage in ``flow/eco`` adds the new and changed
-register cones to the routed database of release 1.2, and
-``signoff/bhc_eco.toml`` signs the result off against the same limits. The
-change adds 14 scan flops (``intensity_floor``, ``fetch_keep`` and
-``loop_drop``) and changes the cones of ``loop_valid``, ``hit_error``, the
-slot hit counts and finished flags and the read-back register. The size
-bound of the ECO is derived below.
+``build/eco/src``. Since release 1.4 the whole flow lays out the patched RTL
+in ``build/eco/flow``, with release 1.2's floorplan settings, outline, pin
+placement and scan settings, and ``signoff/bhc_eco.toml`` signs it off
+against the same limits. The pending count replaces two 16-bit counts of
+every slot with one 32-bit count and its adders, which is a larger patch
+than the cone copy below was sized for, so release 1.4 is a new layout.
 
-ECO size
-~~~~~~~~
+Release 1.3 itself was a functional ECO on the routed layout of release
+1.2, made by the stage in ``flow/eco``, which runs at commit ``2a797b2``
+(``make eco`` there) and is no longer part of the build. It added 14 scan
+flops (``intensity_floor``, ``fetch_keep`` and ``loop_drop``) and changed the
+cones of ``loop_valid``, ``hit_error``, the slot hit counts and finished
+flags and the read-back register. Its size bound and stage follow.
+
+Release 1.3 ECO size
+~~~~~~~~~~~~~~~~~~~~
 
 The patched RTL is synthesized by the base's own script, and
 ``flow/eco/eco_cones.py`` then takes the fan-in cone of every changed and
@@ -416,8 +441,8 @@ repair, and we allow 2% of the cone for them. So the bound on
 the old logic of the changed registers are swept, and the fill around the
 patch is not counted.
 
-ECO stage
-~~~~~~~~~
+Release 1.3 ECO stage
+~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched RTL groups some register arrays otherwise than
 the frozen RTL's synthesis did. The 64 bits of ``slot_done`` (eight 8-bit
