@@ -13,15 +13,15 @@ synth = "$results/1_synth.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
-# The runs that the patched testbench adds, beside the twelve of design.json: the floor and register
-# accesses held through rst_n
+# The runs that the patched testbench adds, beside the twelve of design.json: the floor, register
+# accesses held through rst_n, and a beam of 65,536 hits
 [[extra_bench]]
 top = "bhc_tb"
 files = ["build/eco/src/tb/bhc_tb.sv"]
 plusargs = ["+test=floor +seed=13", "+test=floor_split +seed=14",
   "+test=floor_reset +seed=15 +verilator+rand+reset+2 +verilator+seed+15", "+test=floor_split +seed=16",
   "+test=cfg_rst_hold +seed=17", "+test=cfg_rst_hold +seed=18 +verilator+rand+reset+2 +verilator+seed+18",
-  "+test=cfg_rst_hold +seed=19"]
+  "+test=cfg_rst_hold +seed=19", "+test=count_wrap +seed=20"]
 
 [[macro]]
 name = "fakeregfile_128x64"
