@@ -320,8 +320,9 @@ The port uses a four-phase handshake on ``reg_clk``.
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. The requester raises ``cfg_req`` again only once ``cfg_ack`` is 0.
 
-Each rise of ``cfg_req`` is one access, which the block performs at most once
-and acknowledges at most once, however long ``cfg_req`` stays 1.
+Each rise of ``cfg_req`` is one access, which the block acknowledges once,
+however long ``cfg_req`` stays 1. It performs the access once, except where a
+reset of the ``clk`` domain cuts it before its acknowledge (see below).
 
 ``cfg_ack`` and ``cfg_rdata`` change only on rising edges of ``reg_clk``.
 An access takes 5 to 7 ``reg_clk`` cycles from ``cfg_req`` to ``cfg_ack`` at
@@ -419,11 +420,15 @@ discarded as a protocol error.
 
 A register access in progress is aborted. ``cfg_ack`` is 0 from the third
 ``reg_clk`` edge after ``rst_n`` falls until the domain is out of reset. An
-access for which ``cfg_ack`` has not risen by then, and whose ``cfg_req`` is
-still 1, is performed after the reset. An access for which ``cfg_ack`` has
-risen is not performed again. If its ``cfg_req`` is held through the reset,
-``cfg_ack`` stays 0 until ``cfg_req`` falls, and the next access begins at
-the next rise of ``cfg_req``.
+access whose ``cfg_ack`` rose before that edge is not performed again. If
+``cfg_ack`` rose after ``rst_n`` fell, the access was performed before the
+reset, which then sets the registers to their reset values. If ``cfg_req`` is
+held through the reset, ``cfg_ack`` stays 0 until ``cfg_req`` falls, and the
+next access begins at the next rise of ``cfg_req``. An access whose
+``cfg_ack`` had not risen by that edge, and whose ``cfg_req`` is still 1, is
+performed after the reset, also where the ``clk`` domain had performed it
+before the reset. A ``FLAGS`` clear performed so clears again any flag set
+between the end of the reset and that access.
 
 From release 1.3 ``rst_n`` also sets ``INTENSITY_FLOOR`` to 0. A write of the
 floor that was aborted by ``rst_n`` and whose ``cfg_req`` is still 1 is

@@ -724,12 +724,14 @@ port side at the edge that raises ``cfg_ack``, where it chooses between the
 read data and 0. Both reads fall between the edge that takes the request
 and the edge that raises ``cfg_ack``. The handshake requires ``cfg_write``
 to be held from before ``cfg_req`` rises until ``cfg_ack`` is 1, so a copy
-loaded on every edge holds the same value whenever it is read. A requester
-that keeps ``cfg_req`` at 1 after ``cfg_ack`` while ``rst_n`` resets the
-``clk`` domain gets a second access, made from fields that it no longer
-holds. That access has no defined type, address or data, so no result of
-it can tell the mutant from the design either. No sequence allowed at the
-ports tells mutant 108 from the design, and it stays a survivor.
+loaded on every edge holds the same value whenever it is read. After
+``cfg_ack`` the requester may change the fields, but no side reads the copy
+again before the next request is taken, and ``request_served`` keeps a
+``cfg_req`` held after its acknowledge from being taken again, also through
+a reset of the ``clk`` domain. An access that such a reset cuts before its
+acknowledge is taken again while the fields are still held. No sequence
+allowed at the ports tells mutant 108 from the design, and it stays a
+survivor.
 
 The sign-off command set aside mutant 5, the test pin of a clock gate stuck
 at 0, which shows only in scan mode. At ``BEAMS`` = 7 it also proved one
