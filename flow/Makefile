@@ -236,11 +236,21 @@ views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/bhc.lef $(VIEWS)/
 	@ls $(VIEWS)
 
 # The views read back in a one-instance top and timed against the block's own netlist and SPEF.
-# It reads the views as they are, so run it after views.
+# It reads the views as they are, so run it after views. Each SDC is first read without sign-off's
+# sdc.tcl and held against the flow's file, read with it, at the same corner. PLANT=1 reads the
+# flow's files in place of the delivered ones, and the target must fail.
 .PHONY: read_views
 read_views:
 	@mkdir -p $(READ_VIEWS) $(LOGS)
 	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(LOGS)/read_view_sdc_$${mode}_$$corner; \
+	    REFERENCE=1 VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) $(SCRIPTS)/read_view_sdc.tcl > $${log}_flow.log 2>&1 \
+	      || { tail -30 $${log}_flow.log; exit 1; }; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) $(SCRIPTS)/read_view_sdc.tcl > $$log.log 2>&1 \
+	      || { grep -h "^read_view_sdc: \|^planted: \|^Error" $${log}_flow.log $$log.log; exit 1; }; \
+	    grep -h "^read_view_sdc: " $${log}_flow.log $$log.log; \
+	  done; \
 	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/time_views.tcl > $(LOGS)/time_views_$$corner.log 2>&1 \
 	    || { tail -30 $(LOGS)/time_views_$$corner.log; exit 1; }; \
 	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/read_views.tcl > $(LOGS)/read_views_$$corner.log 2>&1 \

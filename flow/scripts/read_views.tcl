@@ -150,8 +150,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 puts "read_views: [llength $bare] ports without arcs, listed below"
 puts $bare
 
-# Port budgets of the specification. The chip clocks the registers on the other side at the
-# mean arrival of the block's own, so each budget is offset by that insertion delay.
+# Port budgets of the specification. The chip clocks the registers on the other side with the
+# register that the block's budgets count from, so each budget is offset by its insertion delay.
 set file [open $out/block_$corner.tsv]
 set block_slacks {}
 foreach line [split [string trim [read $file]] \n] {

@@ -25,19 +25,29 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Netlist, parasitics and the functional constraints as signed off
+# Netlist, functional constraints and parasitics
 read_verilog $views/bhc.v
 link_design bhc
-read_spef $views/bhc.spef
-set ::clock_tree_built 1
 read_sdc $views/bhc_func.sdc
 sta::set_recovery_removal_checks_enabled 1
 read_spef $views/bhc.spef
 
-# Mean register arrival, which the port budgets count from
+# Clock arrival, midway between early and late, at the register that each clock's port budgets
+# count from. The file names it as the reference pin of every port delay of that clock. The block
+# is timed first, since the arrival property crashed OpenSTA on a graph not yet timed.
+set file [open $views/bhc_func.sdc]
+set constraints [read $file]
+close $file
+report_worst_slack -max
 set file [open $out/block_$corner.tsv w]
 foreach clock {clk reg_clk} {
-  puts $file "insertion\t$clock\t[format %.1f [mean_clock_arrival $clock]]"
+  set pattern [format {^set_input_delay .*\[get_clocks \{%s\}\].* -reference_pin \[get_pins \{([^\}]*)\}\]} $clock]
+  if {![regexp -line $pattern $constraints -> name]} {
+    error "time_views: bhc_func.sdc names no reference register for $clock"
+  }
+  set pin [get_pins $name]
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  puts $file "insertion\t$clock\t[format %.1f $arrival]"
 }
 
 # Worst slack through each port, with the derates and without them. A port that reaches no
@@ -61,7 +71,6 @@ proc port_slacks {} {
   return $slacks
 }
 
-report_worst_slack -max
 report_worst_slack -min
 set derated [port_slacks]
 unset_timing_derate
