@@ -228,11 +228,22 @@ $(VIEWS)/bhc_%.lib: $(STAMPS)/timing_model
 	MODEL_CORNER=$* $(OPENROAD) $(SCRIPTS)/timing_model.tcl > $(LOGS)/6_5_timing_model_$*.log 2>&1 \
 		|| { tail -30 $(LOGS)/6_5_timing_model_$*.log; exit 1; }
 
+# The flow's SDC files source sign-off's sdc.tcl, which the chip doesn't have, so each mode's
+# constraints are written out by OpenSTA, one mode a session.
+$(STAMPS)/view_sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SCRIPTS)/setup.tcl $(SCRIPTS)/write_view_sdc.tcl \
+	$(PROJECT_DIR)/constraints/bhc_func.sdc $(PROJECT_DIR)/constraints/bhc_shift.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(VIEWS)/bhc_%.sdc: $(STAMPS)/view_sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW_MODE=$* $(OPENROAD) $(SCRIPTS)/write_view_sdc.tcl > $(LOGS)/6_6_view_sdc_$*.log 2>&1 \
+		|| { tail -30 $(LOGS)/6_6_view_sdc_$*.log; exit 1; }
+
 # The kit's extraction rules hold one RC corner, so one SPEF serves both.
-views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/bhc.lef $(VIEWS)/bhc_slow.lib $(VIEWS)/bhc_fast.lib
+views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(VIEWS)/bhc.lef $(VIEWS)/bhc_slow.lib $(VIEWS)/bhc_fast.lib \
+	$(VIEWS)/bhc_func.sdc $(VIEWS)/bhc_shift.sdc
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bhc.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bhc.spef
-	cp $(PROJECT_DIR)/constraints/bhc_func.sdc $(PROJECT_DIR)/constraints/bhc_shift.sdc $(VIEWS)/
 	@ls $(VIEWS)
 
 # The views read back in a one-instance top and timed against the block's own netlist and SPEF.
