@@ -360,8 +360,8 @@ File                   Content
 ``bhc.v``              netlist without the cells that carry no signal
 ``bhc_physical.v``     netlist of every cell, with supply connections
 ``bhc.spef``           extracted parasitics, for SS and FF alike
-``bhc_func.sdc``       constraints of the functional mode, as signed off
-``bhc_shift.sdc``      constraints of scan shift, as signed off
+``bhc_func.sdc``       functional constraints, written by OpenSTA
+``bhc_shift.sdc``      scan shift constraints, written by OpenSTA
 ``bhc_slow.lib``       timing model of ``func`` at SS (0.63 V, 100 C)
 ``bhc_fast.lib``       timing model of ``func`` at FF (0.77 V, 0 C)
 =====================  ==================================================
@@ -370,9 +370,28 @@ File                   Content
 FILLER_ASAP7_75t_L and 17,011 FILLERxp5_ASAP7_75t_L fill cells. The layout
 has no decap cells, and the 34 tie cells stay in both netlists. The kit's
 extraction rules hold a single RC corner, so one SPEF serves both corners,
-as it does at sign-off. Both SDC files source the sign-off command's helper
-``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they read only where
-it is installed.
+as it does at sign-off.
+
+The SDC files are written by OpenSTA (``write_sdc``) from the final
+database, one mode a session, with the files of ``constraints/`` applied.
+Those files ask the sign-off command's ``sdc.tcl`` for the register nearest
+the mean clock arrival. The written files name that register as the
+``-reference_pin`` of every port delay instead, so they read in any OpenSTA
+session with ``bhc.v``, ``bhc.spef`` and the kit's Liberty files, and source
+nothing. Times are in ps and loads in fF, the units of the kit's Liberty
+files, and both clocks are propagated. The written files carry no comments,
+so the reasons for the exceptions and the case analysis are those given in
+``constraints/``. Sign-off picks the register at each corner alone, while
+the written files take the one nearest the mean at SS and FF together.
+Midway between early and late, both registers are clocked at the mean, but
+the spread between early and late can differ, so a port's slack can differ
+from sign-off's by a few picoseconds.
+
+``make -C flow read_views`` first reads each SDC file at SS and at FF
+without ``sdc.tcl``, beside the file of ``constraints/`` read with it. It
+fails if a file stops, reports an error or warning, sources a file, leaves a
+port or endpoint unconstrained that the other constrains, or holds any
+command that the other does not, apart from the reference register.
 
 Estimates
 ---------
@@ -415,8 +434,8 @@ File                   Change from release 1.2
 ``bhc.spef``           extracted again from the new routing
 ``bhc_slow.lib``,      written again, one corner a session; the same pins
 ``bhc_fast.lib``       and arcs
-``bhc_func.sdc``,      unchanged
-``bhc_shift.sdc``
+``bhc_func.sdc``,      the same constraints, now written out by OpenSTA
+``bhc_shift.sdc``      as above
 =====================  ==================================================
 
 **Clocks.** Insertion from the models' clock arcs (``read_views``): ``clk``
