@@ -57,7 +57,8 @@ eco-function: eco-source
 
 # The whole flow on the patched RTL, in build/eco/flow
 ECO_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
-RELEASE_FLOW = $(MAKE) -C flow BUILD=$(CURDIR)/build/eco/flow RTL_FILES="$(ECO_RTL)" THREADS=$(THREADS)
+RELEASE_FLOW = $(MAKE) -C flow BUILD=$(CURDIR)/build/eco/flow RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(CURDIR)/signoff/bhc_eco.toml \
+	THREADS=$(THREADS)
 
 # Physical flow through detailed placement
 place: eco-source

@@ -203,6 +203,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(RESULTS)/klayout.lyt
 	@! grep -i "warning" $(LOGS)/6_3_gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS does not match"
 
 # IR-drop feed points, written into the [power] table of the sign-off configuration
+SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/bhc.toml
+export SIGNOFF_CONFIG
 power_sources: $(RESULTS)/6_final.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(SCRIPTS)/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || { tail -30 $(LOGS)/power_sources.log; exit 1; }

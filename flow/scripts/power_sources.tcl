@@ -32,7 +32,7 @@ foreach {net offset} [list VDD [expr {$pitch / 2.0}] VSS $pitch] {
 
 # The lines replace any earlier ones in the [power] table of the sign-off configuration. The file
 # is written in place, because its folder is read-only.
-set path $::env(PROJECT_DIR)/signoff/bhc.toml
+set path $::env(SIGNOFF_CONFIG)
 set file [open $path]
 set kept {}
 foreach line [split [string trimright [read $file] \n] \n] {
