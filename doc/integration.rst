@@ -13,7 +13,10 @@ buffer behind ``rec_ready`` (review row B4), and from run
 ``views_readback``, which read back its views. Run ``signoff_i``, a second
 clean build of the same flow, built the same layout (the same databases,
 netlists and DEF, and the same GDS geometry), so every figure here is also
-that of the second build. A figure from any other run names that run.
+that of the second build. A figure from any other run names that run. The
+released design is release 1.4, whose own figures are in the last section,
+"Release 1.4". Where that section gives none, the release 1.2 figure is the
+last one measured.
 
 Outline and placement
 ---------------------
@@ -348,7 +351,8 @@ Hand-off views
 --------------
 
 ``make -C flow views``, which ``make final`` runs, writes the views from the
-final routed database and its extraction into ``build/flow/views``.
+final routed database and its extraction into ``build/eco/flow/views`` for
+the released design (``build/flow/views`` for release 1.2).
 ``make -C flow read_views`` then reads them back in a one-instance top and
 compares the models with the block's own timing at both corners, outside CI.
 
@@ -404,44 +408,40 @@ These figures rest on estimates and will move with real SRAM views.
 * The power of the SRAMs and, through it, the IR drop.
 * The SRAM layout, which the GDS does not contain.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is an ECO on the layout above: the same ports, pins, pin order,
-outline, placement of every kept cell and clock tree, signed off by
-``signoff/bhc_eco.toml`` (run ``eco_k``, ``runs/eco_k.rst``, built at commit
-``027f34d``, recorded at ``51e8f36``). Every figure in this section is run
-``eco_k``'s. The figures above stay those of release 1.2.
+Release 1.4 is a new layout of the patched RTL (:doc:`specification`,
+"Patched RTL and releases") by the whole flow, with the floorplan settings,
+outline, pin regions, power grid and scan settings of release 1.2, signed
+off by ``signoff/bhc_eco.toml`` (run ``signoff_l``, ``runs/signoff_l.rst``,
+built at commit ``106e745``). It is not signed off: three of our own checks
+miss their targets (``runs/signoff_l.rst``). Every figure in this section is
+run ``signoff_l``'s. The figures above stay those of release 1.2 where this
+section gives no other.
 
 **Register map.** ``INTENSITY_FLOOR`` at word address 0x07 is RW, resets to
 0 by ``rst_n`` only, and holds bits 11:0; a hit of lower intensity is
 removed before the hit list (:doc:`interface`, "Intensity floor"). At 0 the
-block behaves as release 1.2. Every other address is unchanged.
+block behaves as release 1.2. Every other address is unchanged. A register
+access acknowledged before a reset of the ``clk`` domain alone is not
+performed again, and a beam's hit counts are taken modulo 2^32
+(:doc:`interface`, "Register port", "Beam protocol" and "``rst_n``").
 
-**What changed in the views.** ``make eco`` writes them into
-``build/eco/flow/views``, with the same files and names as above.
+**Views.** ``make final`` writes them into ``build/eco/flow/views``, with the
+same files and names as above, all written from the new layout. The outline
+(289.44 x 72.36 um), the supply pins and the grid are release 1.2's. The
+signal pins lie in the same edge regions, placed again by the flow.
+``bhc.v`` leaves out the 3,262 taps and the 219,678 FILLER_ASAP7_75t_L and
+17,659 FILLERxp5_ASAP7_75t_L fill cells. The netlist has 49,065 placed
+cells, all LVT, and the 34 tie cells. The SDC files are written by OpenSTA
+as described under "Hand-off views".
 
-=====================  ==================================================
-File                   Change from release 1.2
-=====================  ==================================================
-``bhc.lef``            pins, outline and routing blockages the same; two
-                       more blockage rectangles, on the SLVT implant layers
-                       (``runs/eco_k.rst`` shows the diff)
-``bhc.gds``            the patch's cells, and every signal and clock net
-                       routed again (M2 to M7); the grid is the same
-``bhc.v``,             1,871 cells added and 1,038 removed; the 14 new
-``bhc_physical.v``     flops are in scan chain 0, which now has 1,514
-``bhc.spef``           extracted again from the new routing
-``bhc_slow.lib``,      written again, one corner a session; the same pins
-``bhc_fast.lib``       and arcs
-``bhc_func.sdc``,      the same constraints, now written out by OpenSTA
-``bhc_shift.sdc``      as above
-=====================  ==================================================
-
-**Clocks.** Insertion from the models' clock arcs (``read_views``): ``clk``
-315.9 ps at SS and 194.1 ps at FF after a BUFx4 driver's input, against
-314.9 and 193.8 ps in release 1.2; ``reg_clk`` 58.2 and 34.7 ps. The clock
-plan of release 1.2 stays valid within 1 ps.
+**Clocks.** At the reference register of the delivered SDC, ``read_views``
+reads ``clk`` at 320.8 ps at SS and 196.2 ps at FF, and ``reg_clk`` at 60.4
+and 35.9 ps. Our own clock-tree check reads ``clk`` at SS from 296.2 ps
+(an SRAM clock pin) to 357.8 ps, which is 7.8 ps over our insertion target,
+with 61.7 ps of skew, and at FF from 182.8 to 225.0 ps.
 
 **Timing.** The block's own worst slack at each port group, setup at SS and
 hold at FF, in ``func`` (``read_views`` on the delivered netlist, SPEF and
@@ -450,34 +450,40 @@ SDC):
 ======================  =======  ===============  ==============
 Ports (``func``)        Clock    Setup slack, SS  Hold slack, FF
 ======================  =======  ===============  ==============
-stream inputs           clk      49.3 ps          24.3 ps
-stream outputs          clk      221.4 ps         55.6 ps
-``rec_ready``           clk      270.7 ps         44.1 ps
-``rec_valid``,          clk      169.2 ps         60.2 ps
+stream inputs           clk      59.7 ps          19.7 ps
+stream outputs          clk      204.0 ps         53.3 ps
+``rec_ready``           clk      266.2 ps         46.6 ps
+``rec_valid``,          clk      209.3 ps         54.1 ps
 ``rec_data``
-``cfg_*`` inputs        reg_clk  1,455.6 ps       14.8 ps
-``cfg_ack``,            reg_clk  1,612.9 ps       46.8 ps
+``cfg_*`` inputs        reg_clk  1,405.8 ps       37.8 ps
+``cfg_ack``,            reg_clk  1,603.3 ps       46.8 ps
 ``cfg_rdata``
-scan inputs             both     315.1 ps         32.3 ps
-scan outputs            both     253.4 ps         43.7 ps
+scan inputs             both     324.0 ps         19.7 ps
+scan outputs            both     223.0 ps         46.1 ps
 ======================  =======  ===============  ==============
 
-Inside the block, setup is +7.9 ps at SS (on the new ``slot_finished``
-compare) and hold +9.7 ps at FF in both modes, so the block keeps its own
-6 ps of hold for flat timing at the chip.
+Inside the block, setup is +10.8 ps at SS (inside the insert-merge loop)
+and hold +7.4 ps at FF in both modes, so the block keeps its own 6 ps of
+hold for flat timing at the chip. When ``scan_en`` falls from shift to
+capture, one SE pin has -0.2 ps of hold at SS (+4.4 ps at FF) with the
+change launched at the ``clk`` edge (a minimum input delay of 0). This miss
+is open.
 
 **Power and IR drop** at TT on the sustained workload:
 
 =================  ==========
 Group              Power (mW)
 =================  ==========
-Clock              5.46
-Sequential         5.30
-Combinational      4.66
+Clock              5.91
+Sequential         5.29
+Combinational      4.67
 Macros (SRAMs)     45.75
-Total              61.16
+Total              61.61
 =================  ==========
 
-The static drop is 7.94 mV (1.13%) on ``VDD`` and 11.35 mV (1.62%) on
-``VSS``, at the same places as in release 1.2, so the budget for the
-chip's grid above is unchanged.
+The static drop is 8.09 mV (1.16%) on ``VDD`` and 11.4 mV (1.62%) on
+``VSS``, so the budget for the chip's grid above stays as it is.
+
+Release 1.3, the ECO of run ``eco_k`` (``runs/eco_k.rst``), kept release
+1.2's pins, placement and clock tree, and its views' SDC files were copies
+of the flow's, which read only beside the sign-off command.

@@ -636,19 +636,18 @@ Run              What ran
      - no such test
      - none
 
-Release 1.3
+Release 1.4
 ~~~~~~~~~~~
 
-The ECO's sign-off configuration ``signoff/bhc_eco.toml`` runs the same
-checks on the patched copy in ``build/eco/src``. Its bench is the patched
-testbench with the twelve runs of ``design.json`` unchanged except that
-``test=errors`` uses 0x08 as its unlisted address, and four more runs
-(listed as an extra bench, which counts for coverage and mutants):
-``+test=floor +seed=13``, ``+test=floor_split +seed=14`` and ``+seed=16``,
-and ``+test=floor_reset +seed=15``. Run ``eco_function`` is
-``signoff run signoff/bhc_eco.toml --only lock,design,bench,coverage,mutants``
-at commit ``c68ab05``. Run ``eco_k`` is the whole sign-off of the routed ECO
-(``runs/eco_k.rst``, built at commit ``027f34d``).
+The sign-off configuration of the released design, ``signoff/bhc_eco.toml``,
+runs the same checks on the patched copy in ``build/eco/src``. Its bench is
+the patched testbench with the twelve runs of ``design.json`` unchanged
+except that ``test=errors`` uses 0x08 as its unlisted address, and eight
+more runs, listed as an extra bench, which the sign-off command runs under
+``coverage`` and ``mutants`` (``--only bench`` runs only the twelve). Every
+figure in this table is from run ``signoff_l``: ``make signoff`` of commit
+``106e745`` and ``signoff run --record`` on that build at commit ``e3e39a1``
+(``runs/signoff_l.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -660,49 +659,71 @@ at commit ``c68ab05``. Run ``eco_k`` is the whole sign-off of the routed ECO
      - Run
    * - Patched reference model
      - ``make eco-source`` (pytest of the patched model)
-     - 66 unit tests pass
-     - ``eco_function``
+     - 67 unit tests pass
+     - ``signoff_l``
    * - The twelve runs of release 1.2 on the patched RTL, floor at 0
      - ``design.json`` runs on ``eco/design.json``
      - 12 of 12 pass; the workload still inserts 240 hits in 240 cycles
-     - ``eco_function``
+     - ``signoff_l``
    * - Floor rule, read-back, protocol errors below the floor, forced
        bypass sequences (review rows F1, F3, F4)
      - ``+test=floor +seed=13``
      - pass
-     - ``eco_function``
+     - ``signoff_l``
    * - Floor writes in traffic, one switch point (F7)
      - ``+test=floor_split +seed=14``, ``+seed=16``
      - pass
-     - ``eco_function``
+     - ``signoff_l``
    * - Each reset during a floor write, access in the first cycle after
        each reset (F2, F6)
      - ``+test=floor_reset +seed=15``
      - pass
-     - ``eco_function``
+     - ``signoff_l``
+   * - An acknowledged access of each RW register and a read, with
+       ``cfg_req`` held 12 to 30 ``reg_clk`` cycles and ``rst_n`` falling 0 to
+       2 cycles after ``cfg_ack``, fields kept or changed; no second
+       ``cfg_ack``, reset values read back, an access cut before its
+       acknowledge performed after the reset
+     - ``+test=cfg_rst_hold``, seeds 17, 18 (random start state) and 19
+     - pass; all three seeds fail on the RTL of release 1.3
+     - ``signoff_l``
+   * - One beam with 65,536 hits held back past its last sub-ray, record
+       against the model, sent with the leaf results first and then with
+       the hits first
+     - ``+test=count_wrap +seed=20``
+     - pass; fails on the RTL of release 1.3 with an empty record
+     - ``signoff_l``
    * - Coverage, all runs
      - sign-off check ``coverage``
-     - 99.3% of lines, 99.0% of branches (98.8% and 98.0% by the twelve runs
-       alone)
-     - ``eco_function``
+     - 99.3% of lines (594 of 598), 99.0% of branches (201 of 203)
+     - ``signoff_l``
    * - Mutants of the patched RTL
      - sign-off check ``mutants``
      - 30 of 30, control 19 of 20 (survivor 108, below)
-     - ``eco_function``
-   * - Gate-level runs of the resynthesized and the final ECO netlist
+     - ``signoff_l``
+   * - Gate-level runs of the synthesized and the final netlist
      - sign-off check ``gatesim``: the twelve runs of ``design.json`` (floor
-       at 0) on each netlist, from four start states; the four floor runs do
-       not run at gate level
+       at 0) on each netlist, from four start states; the eight runs of the
+       extra bench do not run at gate level
      - 24 of 24
-     - ``eco_k``
-   * - Final ECO netlist against the resynthesized netlist and the patched RTL
+     - ``signoff_l``
+   * - Final netlist against the synthesized netlist and the patched RTL
      - sign-off checks ``equiv`` and ``rtl``
      - pass, 6 of 6 items each
-     - ``eco_k``
-   * - The layout checks, timing, power and drop of the ECO
+     - ``signoff_l``
+   * - The layout checks, timing, power and drop
      - the whole sign-off of ``signoff/bhc_eco.toml``
-     - ``SIGNOFF PASS bhc_eco: 29 passed``
-     - ``eco_k``
+     - ``SIGNOFF PASS bhc_eco: 28 passed`` with the record written
+     - ``signoff_l``
+   * - Our own checks on the final database
+     - ``scripts/own_checks.sh --eco``
+     - 3 passed, 3 failed: utilization 55.03%, ``clk`` insertion 357.8 ps
+       and skew 61.7 ps, ``scan_en`` hold -0.2 ps at SS (listed in
+       ``signoff/pending``)
+     - ``signoff_l``
+
+Release 1.3's ECO was judged by the same checks in run ``eco_k``
+(``runs/eco_k.rst``), with the first four runs of the extra bench.
 
 Mutants
 ~~~~~~~

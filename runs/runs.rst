@@ -398,6 +398,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 20,944
      - :doc:`eco_k`
+   * - signoff_l
+     - ``106e745`` from an empty ``build/``; record at ``e3e39a1``
+     - release 1.4, the patched RTL by the whole flow: sign-off passes, three own checks miss (utilization, ``clk`` tree, ``scan_en`` hold at SS)
+     - +10.8
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 20,944
+     - :doc:`signoff_l`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6

@@ -66,22 +66,22 @@ RELEASE_PLACEHOLDER
 
 The main figures, all from this build:
 
-========================================  ============  ============  ============
-Figure                                    ``signoff_h``  ``eco_k``     ``signoff_l``
-                                          (1.2)          (1.3)         (1.4)
-========================================  ============  ============  ============
-Setup at SS, ``func``                     +29.1 ps      +7.9 ps       +10.8 ps
-Setup at SS, ``shift``                    +397.8 ps     +376.3 ps     +532.5 ps
-Hold at FF, both modes                    +8.8 ps       +9.7 ps       +7.4 ps
-Placed cells                              47,185        48,018        49,065
-Cell area                                 7,882 um2     7,966 um2     8,090 um2
-Wire                                      359.9 mm      375.9 mm      376.8 mm
-Clock-pin slew at TT                      43.8 ps       56.0 ps       31.4 ps
-Port-register skew at SS (clk)            18.3 ps       18.1 ps       21.0 ps
-Power at TT, sustained workload           60.98 mW      61.16 mW      61.61 mW
-IR drop, ``VDD`` / ``VSS``                1.13 / 1.62%  1.13 / 1.62%  1.16 / 1.62%
-SLVT cells                                0             16            0
-========================================  ============  ============  ============
+========================================  ===============  ===============  ===============
+Figure                                    ``signoff_h``    ``eco_k``        ``signoff_l``
+                                          (1.2)            (1.3)            (1.4)
+========================================  ===============  ===============  ===============
+Setup at SS, ``func``                     +29.1 ps         +7.9 ps          +10.8 ps
+Setup at SS, ``shift``                    +397.8 ps        +376.3 ps        +532.5 ps
+Hold at FF, both modes                    +8.8 ps          +9.7 ps          +7.4 ps
+Placed cells                              47,185           48,018           49,065
+Cell area                                 7,882 um2        7,966 um2        8,090 um2
+Wire                                      359.9 mm         375.9 mm         376.8 mm
+Clock-pin slew at TT                      43.8 ps          56.0 ps          31.4 ps
+Port-register skew at SS (clk)            18.3 ps          18.1 ps          21.0 ps
+Power at TT, sustained workload           60.98 mW         61.16 mW         61.61 mW
+IR drop, ``VDD`` / ``VSS``                1.13 / 1.62%     1.13 / 1.62%     1.16 / 1.62%
+SLVT cells                                0                16               0
+========================================  ===============  ===============  ===============
 
 The worst setup path at SS is inside the insert-merge loop, from
 ``merge.loop_range[1]`` to ``merge.work_high[1][62]``, as in release 1.2. The
