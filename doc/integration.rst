@@ -431,7 +431,9 @@ performed again, and a beam's hit counts are taken modulo 2^32
 **Views.** ``make final`` writes them into ``build/eco/flow/views``, with the
 same files and names as above, all written from the new layout. The outline
 (289.44 x 72.36 um), the supply pins and the grid are release 1.2's. The
-signal pins lie in the same edge regions, placed again by the flow.
+signal pins lie in the same edge regions and on the same layers, but the
+flow placed them again from the new placement: 477 of the 486 moved along
+their edge, by up to 66.6 um, from release 1.2's places.
 ``bhc.v`` leaves out the 3,262 taps and the 219,678 FILLER_ASAP7_75t_L and
 17,659 FILLERxp5_ASAP7_75t_L fill cells. The netlist has 49,065 placed
 cells, all LVT, and the 34 tie cells. The SDC files are written by OpenSTA

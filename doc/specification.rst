@@ -405,7 +405,7 @@ are patches in ``eco/`` (``rtl.patch``, ``model.patch``, ``testbench.patch``
 and ``cases.patch``), which the Makefile applies to a copy under
 ``build/eco/src``. Since release 1.4 the whole flow lays out the patched RTL
 in ``build/eco/flow``, with release 1.2's floorplan settings, outline, pin
-placement and scan settings, and ``signoff/bhc_eco.toml`` signs it off
+regions and scan settings, and ``signoff/bhc_eco.toml`` signs it off
 against the same limits. The pending count replaces two 16-bit counts of
 every slot with one 32-bit count and its adders, which is a larger patch
 than the cone copy below was sized for, so release 1.4 is a new layout.

@@ -6,8 +6,12 @@ Run ``signoff_l`` is one ``make signoff`` of commit ``106e745`` from an empty
 the flow settings. It is the first layout of the patched RTL by the whole
 flow: release 1.3's intensity floor with the two repairs of release 1.4,
 the ``request_served`` flop of the register port and the 32-bit pending-hit
-count of each slot. The floorplan settings, outline, pins and scan settings
-are release 1.2's.
+count of each slot. The floorplan settings, outline, pin regions and scan
+settings are release 1.2's. The flow places the signal pins within their
+regions from the placement, so 477 of the 486 signal pins moved along their
+edges, by up to 66.6 um, from release 1.2's places (compared with a new
+placement of release 1.2's flow in a scratch folder). The supply pins are
+the same.
 
 Why a new layout
 ----------------
@@ -62,7 +66,17 @@ and the pending list, wrote this build's figures into ``runs/signoff.csv``::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bhc_eco: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/bhc_eco.toml --release`` on the same build at commit
+``bc4890a``, after ``make final`` there had written the views' SDC with
+OpenSTA (the only stage that ran again), gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bhc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make -C flow read_views`` on that build read both delivered SDC files at SS
+and FF without the sign-off command's helper, with the same worst setup and
+hold slacks as the flow's files (10.85 and 27.13 ps in ``func`` at SS, 7.39
+ps of hold at FF).
 
 The main figures, all from this build:
 
