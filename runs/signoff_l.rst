@@ -123,10 +123,12 @@ off:
 * The outline is release 1.2's 264 rows, and the patched RTL has 206 um2
   more cells at the floorplan, which puts the starting utilization 0.53
   points above the tolerance. The locked bound of 266 rows would give about
-  54.2%. The other way is a smaller pending count: each slot has two 32-bit
-  adders, one for a cycle with a hit and one without, so that
-  ``loop_accept`` selects last, and the setup path is not on them. Either
-  needs another layout.
+  54.2% by the core area, and needs another layout. Each slot's pending
+  count has two 32-bit adders, one for a cycle with a hit and one without,
+  so that ``loop_accept`` selects last. A scratch synthesis with one adder
+  fed through a multiplexer gave the same area (10,369 against 10,364 um2
+  of synthesized cells), so the growth over release 1.3's 41,859 cells
+  comes from the 32-bit width.
 * The clock tree reaches the latest flop 7.8 ps past our insertion target,
   and the earliest sink is an SRAM clock pin 61.7 ps before it. Release 1.2
   had 343.3 ps and 42.6 ps. At FF the tree has 225.0 ps and 42.2 ps.

@@ -52,7 +52,7 @@ SIGNOFF PASS bhc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, level
 
 Our own checks gave `3 passed, 3 failed`. The three misses are listed in `signoff/pending`, so `make signoff` does not stop on them, and the design is not signed off until a build passes them:
 
-- `eco_outline`: the starting utilization is 55.03% against 54% within 0.5 points. The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows, or one adder in place of two in each slot's pending count, would bring it within the tolerance, and either needs a new layout.
+- `eco_outline`: the starting utilization is 55.03% against 54% within 0.5 points. The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows would bring it to about 54.2% by the core area, and needs a new layout. A trial synthesis with one adder in place of two in each slot's pending count gave the same area (10,369 against 10,364 um2), so the growth comes from the 32-bit width and not from the second adder.
 - `eco_clock_tree`: `clk` reaches its latest flop at 357.8 ps at SS against 350 ps, with 61.7 ps of skew against 60 ps (release 1.2: 343.3 and 42.6 ps).
 - `eco_scan_enable`: when `scan_en` falls from shift to capture, one SE pin has -0.2 ps of hold at SS. No stage of the flow times that path, since hold repair reads the functional constraints.
 
