@@ -362,7 +362,8 @@ those of the patched model.
        changes as patches in ``eco/`` applied to a copy (specification,
        release 1.3 ECO). The floor is loaded from the staged write data in
        the ``clk`` domain, so it adds no crossing.
-     - The ECO's sign-off in ``make signoff``, and the three floor runs.
+     - The sign-off of ``signoff/bhc_eco.toml`` in ``make signoff``, and the
+       three floor runs.
    * - F9
      - Minor
      - Bench run ``test=errors`` wrote all ones to 0x07 as an unlisted

@@ -353,8 +353,9 @@ Hand-off views
 ``make -C flow views``, which ``make final`` runs, writes the views from the
 final routed database and its extraction into ``build/eco/flow/views`` for
 the released design (``build/flow/views`` for release 1.2).
-``make -C flow read_views`` then reads them back in a one-instance top and
-compares the models with the block's own timing at both corners, outside CI.
+``make -C flow read_views``, with ``BUILD`` set to that build folder, then
+reads them back in a one-instance top and compares the models with the
+block's own timing at both corners, outside CI.
 
 =====================  ==================================================
 File                   Content

@@ -94,7 +94,7 @@ Release 1.2 is the build of run `signoff_h`: one `make signoff` of commit `f939b
 SIGNOFF PASS bhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Its views, in `build/flow/views`, are `bhc.gds`, `bhc.lef`, `bhc.v`, `bhc_physical.v`, `bhc.spef`, `bhc_func.sdc`, `bhc_shift.sdc`, `bhc_slow.lib` and `bhc_fast.lib`. They are rebuilt from this repository by `make signoff` (or `make final`) and are not committed. Setup is +29.1 ps at SS and hold +8.8 ps at FF. Power at the sustained workload is 60.98 mW at TT, and the static drop is 1.13% on `VDD` and 1.62% on `VSS`, both resting on the SRAM estimates.
+Its views, in `build/flow/views`, are `bhc.gds`, `bhc.lef`, `bhc.v`, `bhc_physical.v`, `bhc.spef`, `bhc_func.sdc`, `bhc_shift.sdc`, `bhc_slow.lib` and `bhc_fast.lib`. They are rebuilt from this repository by `make base-signoff` (or `make base-final`) and are not committed. Setup is +29.1 ps at SS and hold +8.8 ps at FF. Power at the sustained workload is 60.98 mW at TT, and the static drop is 1.13% on `VDD` and 1.62% on `VSS`, both resting on the SRAM estimates.
 
 ## Release 1.1
 
