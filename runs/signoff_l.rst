@@ -117,8 +117,10 @@ Own checks
     PASS reset_x: netlist
     PASS vt_mix: 0 SLVT of 49065 standard cells (0.00%, 0.00% of their area), flavors L 49065, limit 25% of cells
 
-The three misses stand in ``signoff/pending``, so release 1.4 is not signed
-off:
+With ``--plant`` on the same database (``make own-checks-planted``) every
+check failed on its planted fault (``6 failed on their planted faults, 0 did
+not``). The three misses stand in ``signoff/pending``, so release 1.4 is not
+signed off:
 
 * The outline is release 1.2's 264 rows, and the patched RTL has 206 um2
   more cells at the floorplan, which puts the starting utilization 0.53
