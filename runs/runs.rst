@@ -408,6 +408,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 20,944
      - :doc:`signoff_l`
+   * - adder_trial
+     - ``80ededa``, scratch: one adder fed through a multiplexer in each slot's pending count
+     - synthesis only: 10,369 um2 of cells against 10,364 um2 in ``signoff_l``, so the second adder costs no area
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`signoff_l`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6
