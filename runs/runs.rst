@@ -409,7 +409,7 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 20,944
      - :doc:`signoff_l`
    * - adder_trial
-     - ``80ededa``, scratch: one adder fed through a multiplexer in each slot's pending count
+     - ``2e57b5a``, scratch: one adder fed through a multiplexer in each slot's pending count
      - synthesis only: 10,369 um2 of cells against 10,364 um2 in ``signoff_l``, so the second adder costs no area
      - -
      - -
