@@ -78,6 +78,27 @@ if {[info exists ::env(PLANT)] && $::env(PLANT)} {
   puts "planted: $victim tied high by a new TIEHIx1"
 }
 
+# Parasitics of the database's own extraction. One set of rules serves every corner. The
+# port budgets count from the register whose clock arrives at the mean, which the constraints
+# pick when they are read, so the parasitics come first, as at sign-off. Read after the
+# constraints, they left another register as that reference, one whose extracted clock
+# arrives early, and hold from scan_en read 8 ps worse at SS than against sign-off's.
+set spef [file rootname $database].spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+  give_up "$corner: no $spef as new as the database"
+}
+source $platform/setRC.tcl
+set file [open $spef]
+set divider /
+while {[gets $file line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+close $file
+sta::set_path_divider $divider
+set status [catch {read_spef $spef} message]
+sta::set_path_divider /
+if {$status} {
+  give_up "$corner: $spef: $message"
+}
+
 # Shift constraints with the tree built, then scan_en released so that its change is timed
 set ::clock_tree_built 1
 if {[catch {read_sdc constraints/bhc_shift.sdc} message]} {
@@ -94,16 +115,7 @@ set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_e
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
-# Parasitics of the database's own extraction. One set of rules serves every corner.
-set spef [file rootname $database].spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
-  give_up "$corner: no $spef as new as the database"
-}
-source $platform/setRC.tcl
-set file [open $spef]
-set divider /
-while {[gets $file line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-close $file
+# Once more after the constraints, whose port loads the parasitics must see
 sta::set_path_divider $divider
 set status [catch {read_spef $spef} message]
 sta::set_path_divider /
