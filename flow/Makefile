@@ -278,7 +278,7 @@ check: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(SCRIPTS)/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 		|| { grep -h "^FAIL\|ERROR\|^Error" $(LOGS)/check_floorplan.log; exit 1; }
-	@grep -h "^PASS\|^FAIL" $(LOGS)/check_floorplan.log
+	@grep -h "^PASS\|^FAIL\|listed in signoff/pending\|^check_floorplan:" $(LOGS)/check_floorplan.log
 
 clean:
 	rm -rf $(BUILD)

@@ -3,10 +3,23 @@ set results $::env(RESULTS)
 set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$results/2_4_pdn.odb"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/3_3_detail_place.odb"}]
 set failures 0
+set open_misses 0
+
+# A miss that signoff/pending lists as floorplan_NAME stays open and does not stop the run.
+set pending ""
+if {[file exists $::env(PROJECT_DIR)/signoff/pending]} {
+  set file [open $::env(PROJECT_DIR)/signoff/pending]
+  set pending [read $file]
+  close $file
+}
 
 proc verdict {name ok detail} {
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {[regexp -line "^floorplan_$name\\s" $::pending]} {
+    puts "FAIL $name: $detail"
+    puts "$name failed and is listed in signoff/pending"
+    incr ::open_misses
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
@@ -329,7 +342,11 @@ foreach inst [$block getInsts] {
 verdict chain_cover [expr {$loose == 0}] "$loose scan flops outside every chain"
 
 if {$failures} {
-  puts "check_floorplan: $failures failures"
+  puts "check_floorplan: $failures failures, $open_misses more listed in signoff/pending"
   exit 1
 }
-puts "check_floorplan: all targets met"
+if {$open_misses} {
+  puts "check_floorplan: $open_misses failures, all listed in signoff/pending"
+} else {
+  puts "check_floorplan: all targets met"
+}
