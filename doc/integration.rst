@@ -416,8 +416,9 @@ Release 1.4 is a new layout of the patched RTL (:doc:`specification`,
 "Patched RTL and releases") by the whole flow, with the floorplan settings,
 outline, pin regions, power grid and scan settings of release 1.2, signed
 off by ``signoff/bhc_eco.toml`` (run ``signoff_l``, ``runs/signoff_l.rst``,
-built at commit ``106e745``). It is not signed off: three of our own checks
-miss their targets (``runs/signoff_l.rst``). Every figure in this section is
+built at commit ``106e745``). It is not signed off: two of our own checks,
+the starting utilization and the clock tree of ``clk``, miss their targets
+(``runs/signoff_l.rst``). Every figure in this section is
 run ``signoff_l``'s. The figures above stay those of release 1.2 where this
 section gives no other.
 
@@ -468,9 +469,8 @@ scan outputs            both     223.0 ps         46.1 ps
 Inside the block, setup is +10.8 ps at SS (inside the insert-merge loop)
 and hold +7.4 ps at FF in both modes, so the block keeps its own 6 ps of
 hold for flat timing at the chip. When ``scan_en`` falls from shift to
-capture, one SE pin has -0.2 ps of hold at SS (+4.4 ps at FF) with the
-change launched at the ``clk`` edge (a minimum input delay of 0). This miss
-is open.
+capture, the worst SE pin has +7.9 ps of hold at SS and +10.3 ps at FF
+with the change launched at the ``clk`` edge (a minimum input delay of 0).
 
 **Power and IR drop** at TT on the sustained workload:
 

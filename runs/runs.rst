@@ -400,7 +400,7 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - :doc:`eco_k`
    * - signoff_l
      - ``106e745`` from an empty ``build/``; record at ``e3e39a1``
-     - release 1.4, the patched RTL by the whole flow: sign-off passes, three own checks miss (utilization, ``clk`` tree, ``scan_en`` hold at SS)
+     - release 1.4, the patched RTL by the whole flow: sign-off passes, two own checks miss (utilization, ``clk`` tree); the ``scan_en`` check's miss was its own reading order
      - +10.8
      - 0
      - +7.4 (FF)

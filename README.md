@@ -6,7 +6,7 @@ Tinikling-BHC (`bhc`) is the multi-return lidar beam hit collector of a sensor-s
 
 The picture shows the layout of release 1.4 (run `signoff_l`, one `make signoff` of commit `106e745` from an empty `build/`, `BEAMS` = 8): cells, signal routing and the eight SRAM macros. `runs/signoff_l_grid.png` shows its power grid. The specification is in [doc/specification.rst](doc/specification.rst), the port-level contract in [doc/interface.rst](doc/interface.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst) and the runs in [runs/runs.rst](runs/runs.rst).
 
-**Release 1.4 is not signed off.** The sign-off command passes it, but three of our own checks miss their targets (the starting utilization, the clock tree of `clk` and the change of `scan_en` from shift to capture), and they stand in `signoff/pending` (see "State" below).
+**Release 1.4 is not signed off.** The sign-off command passes it, but two of our own checks miss their targets (the starting utilization, which CI's floorplan check also misses, and the clock tree of `clk`), and they stand in `signoff/pending` (see "State" below).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Every figure below comes from run `signoff_l` (`runs/signoff_l.rst`): one `make 
 | Register clock | 250 MHz | met, in the same setup figure | yes |
 | Insertion rate, back-to-back same-beam stream | >= 1.0 hit per cycle | 240 hits in 240 cycles (1.0), bench `test=workload` | yes |
 | Box result to next-node request | <= 5 cycles | 4 cycles, bench `test=latency` | yes |
-| Outline | 4:1, 54% starting utilization, `die_area_um2` <= 21,258 | 289.44 x 72.36 um (20,944 um2, 264 rows, 4.0000:1), 55.03% at the start | **no**: utilization 0.53 points over our tolerance of 0.5 |
+| Outline | 4:1, 54% starting utilization, `die_area_um2` <= 21,258 | 289.44 x 72.36 um (20,944 um2, 264 rows, 4.0000:1), 55.03% at the start | **no**: utilization over our tolerance of 0.5 points and CI's of 1 point |
 | Size | about 48,000 placed cells, eight beams | 49,065 at `BEAMS` = 8 | yes |
 | SRAM macros | six | eight (four stack banks, four halves of the two output banks) | as planned since `place_r90` |
 | SLVT share | <= 25% of cells | 0 cells | yes |
@@ -27,7 +27,7 @@ Every figure below comes from run `signoff_l` (`runs/signoff_l.rst`): one `make 
 | Port-register skew at SS | <= 53.3 ps | 21.0 ps | yes |
 | Electrical slew | <= 320 ps | 218.4 ps at SS | yes |
 | Clock tree of `clk` at SS (our targets) | insertion <= 350 ps, skew <= 60 ps | 357.8 ps, 61.7 ps | **no** |
-| `scan_en` from shift to capture (our check) | setup and hold >= 0 at every test-enable pin | 10,862 of 10,862 pins timed; hold -0.2 ps at SS at one pin, +4.4 ps at FF | **no** |
+| `scan_en` from shift to capture (our check) | setup and hold >= 0 at every test-enable pin | 10,862 of 10,862 pins timed; hold +7.9 ps at SS, +10.3 ps at FF | yes |
 | Power at the sustained workload | (sizes the chip's grid) | 61.61 mW | estimate |
 | Static IR drop | <= 2% per rail | VDD 8.09 mV (1.16%), VSS 11.4 mV (1.62%) | yes, estimate |
 | Signal layers | M1 to M7, nothing on M8 and M9 | routed on M2 to M7, supply pins on M7 | yes |
@@ -50,16 +50,16 @@ and `signoff run signoff/bhc_eco.toml --release` on that build at commit `bc4890
 SIGNOFF PASS bhc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Our own checks gave `3 passed, 3 failed`. The three misses are listed in `signoff/pending`, so `make signoff` does not stop on them, and the design is not signed off until a build passes them:
+Our own checks gave `3 passed, 3 failed` in `make signoff`. The `scan_en` check then read the shift constraints before the parasitics, so the port budget of `scan_en` counted from a register whose clock, once extracted, arrives early, and it read -0.2 ps of hold at SS. Read after the parasitics, as at sign-off, it reads +7.9 ps at SS and +10.3 ps at FF, and our own checks on the same database give `4 passed, 2 failed`. The two misses are listed in `signoff/pending` (with the same utilization miss of CI's floorplan check), so `make signoff` and CI do not stop on them, and the design is not signed off until a build passes them:
 
-- `eco_outline`: the starting utilization is 55.03% against 54% within 0.5 points. The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows would bring it to about 54.2% by the core area, and needs a new layout. A trial synthesis with one adder in place of two in each slot's pending count gave the same area (10,369 against 10,364 um2), so the growth comes from the 32-bit width and not from the second adder.
+- `eco_outline` and `floorplan_utilization`: the starting utilization is 55.03% against 54% within 0.5 points (our own check) and within 1 point (CI's floorplan check). The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows would bring it to about 54.2% by the core area, and needs a new layout. A trial synthesis with one adder in place of two in each slot's pending count gave the same area (10,369 against 10,364 um2), so the growth comes from the 32-bit width and not from the second adder.
 - `eco_clock_tree`: `clk` reaches its latest flop at 357.8 ps at SS against 350 ps, with 61.7 ps of skew against 60 ps (release 1.2: 343.3 and 42.6 ps).
-- `eco_scan_enable`: when `scan_en` falls from shift to capture, one SE pin has -0.2 ps of hold at SS. No stage of the flow times that path, since hold repair reads the functional constraints.
 
 What else stays open or rests on estimates:
 
-- No build started from an empty `build/` at the commit of the sign-off. Run `signoff_l` built `106e745`, and the commits after it change the tests, documents, pending list, the views' SDC step and the feed-point writer, and no stage before the views. `make final` in its clone at the later commits redid only the views' SDC. A second clean build, to show that this layout repeats, has not been run.
+- No build started from an empty `build/` at the commit of the sign-off. Run `signoff_l` built `106e745`, and the commits after it change the tests, documents, pending list, the views' SDC step, the feed-point writer and two of our own checks, and no stage before the views. `make final` in its clone at the later commits redid only the views' SDC. A second clean build, to show that this layout repeats, has not been run.
 - Setup at SS is +10.8 ps and hold at FF +7.4 ps, 1.4 ps above the block's own hold goal.
+- No stage of the flow times the change of `scan_en` from shift to capture, since hold repair reads the functional constraints, where `scan_en` is held at 0. Its +7.9 ps at SS is what the layout gave, not a repaired margin.
 - The SRAMs are abstracts with typical timing only, so every path through them, their power and the IR drop are estimates.
 - No Liberty model of the shift mode is provided. The integration notes say how scan is timed at the top.
 - DRC ran on the windows that the sign-off command samples on a die of this size. The flow is one flat level, so there is no timing across a hierarchy to check.
