@@ -418,6 +418,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - -
      - :doc:`signoff_l`
+   * - rows_266
+     - ``a3972fd`` with ``DIE_ROWS`` = 266 in a scratch clone, not committed
+     - global route: utilization 54.21% at the floorplan (own outline check passes), no overflow; setup -32.8 ps before the stage's repair (``signoff_l``: -21.0 ps), 0.0 after it
+     - 0.0 (estimate)
+     - 0
+     - 0.0 (FF, estimate)
+     - 0
+     - -
+     - 21,258
+     - :doc:`signoff_l`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6

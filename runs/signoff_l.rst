@@ -152,7 +152,11 @@ that is not listed. The two misses stand in ``signoff/pending``, so release
   so that ``loop_accept`` selects last. A scratch synthesis with one adder
   fed through a multiplexer (``adder_trial``) gave the same area (10,369
   against 10,364 um2 of synthesized cells), so the growth over release 1.3's
-  41,859 cells comes from the 32-bit width.
+  41,859 cells comes from the 32-bit width. A scratch run with 266 rows
+  (``rows_266``) read 54.21% at the floorplan, within the tolerance, and
+  reached global routing with no overflow and setup at 0.0 ps after the
+  stage's repair (-32.8 ps before it, against -21.0 ps here). It was not
+  routed in detail.
 * The clock tree reaches the latest flop 7.8 ps past our insertion target,
   and the earliest sink is an SRAM clock pin 61.7 ps before it. Release 1.2
   had 343.3 ps and 42.6 ps. At FF the tree has 225.0 ps and 42.2 ps.

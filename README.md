@@ -52,7 +52,7 @@ SIGNOFF PASS bhc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, level
 
 Our own checks gave `3 passed, 3 failed` in `make signoff`. The `scan_en` check then read the shift constraints before the parasitics, so the port budget of `scan_en` counted from a register whose clock, once extracted, arrives early, and it read -0.2 ps of hold at SS. Read after the parasitics, as at sign-off, it reads +7.9 ps at SS and +10.3 ps at FF, and our own checks on the same database give `4 passed, 2 failed`. The two misses are listed in `signoff/pending` (with the same utilization miss of CI's floorplan check), so `make signoff` and CI do not stop on them, and the design is not signed off until a build passes them:
 
-- `eco_outline` and `floorplan_utilization`: the starting utilization is 55.03% against 54% within 0.5 points (our own check) and within 1 point (CI's floorplan check). The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows would bring it to about 54.2% by the core area, and needs a new layout. A trial synthesis with one adder in place of two in each slot's pending count gave the same area (10,369 against 10,364 um2), so the growth comes from the 32-bit width and not from the second adder.
+- `eco_outline` and `floorplan_utilization`: the starting utilization is 55.03% against 54% within 0.5 points (our own check) and within 1 point (CI's floorplan check). The outline is release 1.2's 264 rows, and the patched RTL has 206 um2 more cells at the floorplan. The locked bound of 266 rows gave 54.21% in a scratch run through global routing (`rows_266`, no overflow, setup 0.0 ps after the stage's repair), and needs a new layout. A trial synthesis with one adder in place of two in each slot's pending count gave the same area (10,369 against 10,364 um2), so the growth comes from the 32-bit width and not from the second adder.
 - `eco_clock_tree`: `clk` reaches its latest flop at 357.8 ps at SS against 350 ps, with 61.7 ps of skew against 60 ps (release 1.2: 343.3 and 42.6 ps).
 
 What else stays open or rests on estimates:
