@@ -57,8 +57,12 @@ eco-function: eco-source
 
 # The whole flow on the patched RTL, in build/eco/flow
 ECO_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
+# The outline of the patched RTL has 266 rows, the bound that die_area_um2 <= 21,258 allows, for
+# 54% starting utilization with its 32-bit pending counts. Release 1.2 keeps the 264 rows of
+# flow/config.mk.
+ECO_DIE_ROWS := 266
 RELEASE_FLOW = $(MAKE) -C flow BUILD=$(CURDIR)/build/eco/flow RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(CURDIR)/signoff/bhc_eco.toml \
-	THREADS=$(THREADS)
+	DIE_ROWS=$(ECO_DIE_ROWS) THREADS=$(THREADS)
 
 # Physical flow through detailed placement
 place: eco-source

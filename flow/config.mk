@@ -42,8 +42,9 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 CORE_UTILIZATION = 54
-# The outline was frozen at the first synthesis at BEAMS = 8: 264 rows, a die of
-# 289.44 x 72.36 um. The row count then no longer follows the synthesized area.
+# The outline of release 1.2 was frozen at its first synthesis at BEAMS = 8: 264 rows, a die of
+# 289.44 x 72.36 um. The row count then no longer follows the synthesized area. The patched RTL
+# takes 266 rows, set by the top Makefile (ECO_DIE_ROWS).
 DIE_ROWS = 264
 CORE_ASPECT = 4
 MACRO_HALO = 2.0
