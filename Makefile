@@ -58,11 +58,11 @@ eco-function: eco-source
 # The whole flow on the patched RTL, in build/eco/flow
 ECO_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
 # The outline of the patched RTL has 266 rows, the bound that die_area_um2 <= 21,258 allows, for
-# 54% starting utilization with its 32-bit pending counts. Release 1.2 keeps the 264 rows of
-# flow/config.mk.
+# 54% starting utilization with its 32-bit pending counts, and its clock tree takes the steps of
+# revision 2 (flow/config.mk). Release 1.2 keeps the 264 rows and the tree of revision 1.
 ECO_DIE_ROWS := 266
 RELEASE_FLOW = $(MAKE) -C flow BUILD=$(CURDIR)/build/eco/flow RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=$(CURDIR)/signoff/bhc_eco.toml \
-	DIE_ROWS=$(ECO_DIE_ROWS) THREADS=$(THREADS)
+	DIE_ROWS=$(ECO_DIE_ROWS) CLOCK_TREE_REVISION=2 THREADS=$(THREADS)
 
 # Physical flow through detailed placement
 place: eco-source

@@ -33,7 +33,7 @@ export FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.li
 export MACRO_LIBS = $(ADDITIONAL_LIBS)
 export PLATFORM_DIR RESULTS REPORTS PROJECT_DIR
 export CORE_UTILIZATION CORE_ASPECT DIE_ROWS MACRO_HALO MACRO_EDGE_ROWS STACK_CHANNEL OUTPUT_CHANNEL
-export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN INPUT_SETUP_GUARD HOLD_GOAL CLOCK_GATE_FLOPS CLOCK_GATE_SPAN BEAMS
+export SUPPLY_STRAP_PITCH PDN_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN INPUT_SETUP_GUARD HOLD_GOAL CLOCK_GATE_FLOPS CLOCK_GATE_SPAN CLOCK_TREE_REVISION CLOCK_SLEW_GOAL BEAMS
 export FUNC_SDC = $(PROJECT_DIR)/constraints/bhc_func.sdc
 
 # The platform sets DONT_USE_CELLS itself, so our addition must come from the command line.
@@ -135,8 +135,8 @@ place: $(RESULTS)/3_3_detail_place.odb
 macro_access: $(REPORTS)/3_4_macro_access.rpt
 
 # Clock trees and timing repair at both corners
-$(STAMPS)/cts: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(CLOCK_GATE_FLOPS) $(CLOCK_GATE_SPAN))
+$(STAMPS)/cts: $(RESULTS)/3_3_detail_place.odb $(REPORTS)/3_4_macro_access.rpt $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_drive.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(CLOCK_GATE_FLOPS) $(CLOCK_GATE_SPAN) $(CLOCK_TREE_REVISION) $(CLOCK_SLEW_GOAL))
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts,4_1_cts)

@@ -82,6 +82,14 @@ HOLD_GOAL = 7
 CLOCK_GATE_FLOPS = 48
 CLOCK_GATE_SPAN = 80
 
+# Clock tree steps: 1 is release 1.2's tree; 2, which the top Makefile sets for the patched RTL,
+# adds the steps of flow/scripts/cts_drive.tcl and balancing that follows nested groups.
+CLOCK_TREE_REVISION = 1
+
+# Largest slew in ps at SS at the loads of a clock buffer or gate, as estimated once the tree is
+# built (revision 2). A buffer or gate over it takes the next size up.
+CLOCK_SLEW_GOAL = 35
+
 # Routing, on M2 to M7 only. The global router's capacity is cut most on M2 and M3, where
 # the cells' pins crowd the detailed router, so that more of the routing goes to M4 to M6.
 ROUTING_LAYERS = M2 M7

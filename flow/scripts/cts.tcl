@@ -611,10 +611,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+set revision $::env(CLOCK_TREE_REVISION)
+if {$revision >= 2} {
+  source $::env(PROJECT_DIR)/flow/scripts/cts_drive.tcl
+}
+
 # Latency balancing. The tree builder balances the latency below the gates and down the tree of
 # the free flops only coarsely. Each clock gate, and each leaf buffer of free flops, whose flops
 # arrive more than 16 ps before the 98th percentile of clk at SS (taken once, before the first
-# round) gets one more buffer at its clock input, for up to six rounds. The SRAMs are held 10 ps
+# round) gets one more buffer at its clock input, in rounds (further down). The SRAMs are held 10 ps
 # ahead of the flops, for the 50 ps of hold on their inputs. At 25 ps here they came out 40 ps
 # ahead once extracted, which alone took the skew over 60 ps.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -635,10 +640,29 @@ proc clock_group {iterm} {
   return $leaf
 }
 
+# The instances above a tree instance, up to the clock port
+proc upstream {inst} {
+  set chain {}
+  while {1} {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return $chain
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    lappend chain $inst
+  }
+}
+
+# Groups nest: a buffer that drives flops may also drive the leaf buffers of other groups, and a
+# delay at its input delays those too. Once a leaf had been delayed, three more delays at the
+# buffer above took its flops 50 ps past the target. From CLOCK_TREE_REVISION = 2 on, a group is
+# therefore judged by the latest mean at or below it, is not delayed in a round in which a group
+# above it is, and takes up to eight rounds. Release 1.2 judges each group alone, for up to six.
+set nested [expr {$revision >= 2}]
 set delayed 0
 set settled {}
 set last_round {}
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < ($nested ? 8 : 6)} {incr round} {
   set groups {}
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -659,45 +683,111 @@ for {set round 0} {$round < 6} {incr round} {
     set sorted [lsort -real $arrivals]
     set target [lindex $sorted [expr {int(0.98 * [llength $sorted])}]]
   }
+  set means {}
+  set peaks {}
+  dict for {group values} $groups {
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set peaks $group [tcl::mathfunc::max {*}$values]
+  }
+  set reach $means
+  set peak_reach $peaks
+  set above {}
+  dict for {group values} $groups {
+    set ancestors {}
+    foreach inst [expr {$nested ? [upstream $group] : {}}] {
+      if {[dict exists $groups $inst]} {
+        lappend ancestors $inst
+        if {[dict get $means $group] > [dict get $reach $inst]} {
+          dict set reach $inst [dict get $means $group]
+        }
+        if {[dict get $peaks $group] > [dict get $peak_reach $inst]} {
+          dict set peak_reach $inst [dict get $peaks $group]
+        }
+      }
+    }
+    dict set above $group $ancestors
+  }
+  set order [lmap group [dict keys $groups] {list $group [llength [dict get $above $group]]}]
+  if {$nested} {
+    set order [lsort -integer -index 1 $order]
+  }
   set count 0
   set undone 0
   set this_round {}
-  dict for {group values} $groups {
-    set sum 0.0
-    foreach value $values {
-      set sum [expr {$sum + $value}]
-    }
-    set mean [expr {$sum / [llength $values]}]
+  foreach item $order {
+    set group [lindex $item 0]
+    set latest [dict get $reach $group]
 
     # One buffer adds about 30 ps, so a group only 17 ps short of the target overshot it by 13 ps,
     # and such groups set the insertion delay. A buffer that takes its group more than 4 ps past
-    # the target is taken out again, and the group keeps its place.
-    if {[dict exists $last_round $group] && $mean > $target + 4.0} {
-      lassign [dict get $last_round $group] buffer net input upper_net
-      $input disconnect
-      $input connect $upper_net
+    # the target is taken out again, and the group keeps its place. Judged by the mean of each
+    # group, the delayed flops of the patched RTL ended 7 ps past the flops that no delay
+    # reaches, which end up to 2 ps past the target. From CLOCK_TREE_REVISION = 2 on, a buffer
+    # that takes any flop of its group, or of a group below it, more than 6 ps past the target is
+    # taken out.
+    set overshoot [expr {$nested ? [dict get $peak_reach $group] - $target - 6.0 : [dict get $means $group] - $target - 4.0}]
+    if {[dict exists $last_round $group] && $overshoot > 0.0} {
+      lassign [dict get $last_round $group] kind buffer net pins upper_net owner
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $upper_net
+      }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
-      dict set settled $group 1
+      dict set settled $owner 1
       incr undone
       continue
     }
-    if {[dict exists $settled $group] || $target - $mean <= 16.0} {
+    if {[dict exists $settled $group]} {
       continue
     }
-    set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
-    set upper_net [$input getNet]
+    set blocked 0
+    foreach ancestor [dict get $above $group] {
+      if {[dict exists $this_round $ancestor]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set upper_net ""
+    if {$target - $latest > 16.0} {
+      # The whole group and every group below it: a delay at the group's clock input
+      set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
+      set upper_net [$input getNet]
+      set pins [list $input]
+      set kind input
+    } elseif {$nested && $target - [dict get $means $group] > 16.0 && [string match BUF* [[$group getMaster] getName]]
+              && ![string match sram_clock_buffer_* [$group getName]]} {
+      # A buffer of the register tree that drives flops and the leaf buffers of later groups: a
+      # delay for its own flops alone. The earliest flop of clk at BEAMS = 8 sat on such a buffer,
+      # 45 ps before the target.
+      set upper_net [[$group findITerm Y] getNet]
+      set pins {}
+      foreach iterm [$upper_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+          lappend pins $iterm
+        }
+      }
+      set kind below
+    }
+    if {$upper_net eq "" || ![llength $pins]} {
+      continue
+    }
     set buffer [odb::dbInst_create $block $delay_master "clock_delay_$delayed"]
     set net [odb::dbNet_create $block "clock_delay_net_$delayed"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upper_net
     [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
     lassign [$group getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    dict set this_round $group [list $buffer $net $input $upper_net]
+    # Next round, the flops of a delay below their buffer count as the delay's own group.
+    dict set this_round [expr {$kind eq "input" ? $group : $buffer}] [list $kind $buffer $net $pins $upper_net $group]
     incr delayed
     incr count
   }
