@@ -319,6 +319,13 @@ Starting utilization   54.0% of the core's 20,554 um2, after scan replacement
 
 Release 1.0 at ``BEAMS`` = 7 had 256 rows, a die of 280.80 x 70.20 um.
 
+The patched RTL of release 1.4 synthesizes to 206 um2 more cells, with its
+32-bit pending counts, and at 264 rows it started at 55.03% (run
+``signoff_l``). Its outline therefore has 266 rows (``ECO_DIE_ROWS`` in the
+top Makefile), the most that ``die_area_um2`` <= 21,258 allows: a die of
+291.60 x 72.90 um (21,257.6 um2) and a core of 290.52 x 71.82 um. The
+floorplan rules and pin regions are the same.
+
 The four stack banks stand in the south-east corner as two facing pairs
 (R0 and MY) whose pin edges face a shared channel for the bank interface
 logic. The top-of-stack flops, the stack control and the box ingress lie
@@ -365,6 +372,34 @@ and the stage compares what every logic pin reads before and after the
 reordering (``runs/signoff_c.rst``). The port budgets count from the mean arrival at the port registers,
 so the constraints are read again once the tree is built.
 
+The tree of the patched RTL (``CLOCK_TREE_REVISION`` = 2, which the top
+Makefile sets for ``make final``; release 1.2 builds revision 1) takes four
+more steps once the constraints are read again, in
+``flow/scripts/cts_drive.tcl`` and in the balancing of
+``flow/scripts/cts.tcl``:
+
+* The ``clk`` pin moves to the free M4 track of the west edge nearest the
+  height of the tree's root, and the trunk's repeater stands on the straight
+  line from the pin to the root, a third of the way. The pin placer had put
+  ``clk`` at the north end of the west edge, about 40 um above the root.
+* Each clock gate drives the second level of its own tree, and the root
+  buffer that the tree builder put beside it is taken out, so a gated flop
+  sits two stages below its gate in place of three.
+* Every clock buffer or gate whose loads see more than 35 ps of slew at SS
+  (``CLOCK_SLEW_GOAL``) takes the next size up, BUFx4 to BUFx24 and ICGx1
+  to ICGx4, for up to four rounds. The SRAMs' own buffers keep their size,
+  since a faster SRAM buffer would only add to the skew.
+* The balancing judges each group by the latest mean at or below it,
+  delays no group in a round in which a group above it is delayed, and
+  takes a delay out again once any flop below it passes the target by more
+  than 6 ps. A buffer of the register tree that drives flops as well as the
+  leaf buffers of other groups gets a delay for its own flops alone.
+
+At the floorplan of 266 rows, the balancing's target (the 98th percentile of
+``clk`` at SS, with the derates, after the tree is built) fell from 388.8 ps
+with the steps of release 1.2 (run ``rows_266``) to 353.1 ps (run
+``signoff_m``).
+
 Power
 -----
 
@@ -404,9 +439,10 @@ so that ``make base-final`` still rebuilds release 1.2. The changes to them
 are patches in ``eco/`` (``rtl.patch``, ``model.patch``, ``testbench.patch``
 and ``cases.patch``), which the Makefile applies to a copy under
 ``build/eco/src``. Since release 1.4 the whole flow lays out the patched RTL
-in ``build/eco/flow``, with release 1.2's floorplan settings, outline, pin
-regions and scan settings, and ``signoff/bhc_eco.toml`` signs it off
-against the same limits. The pending count replaces two 16-bit counts of
+in ``build/eco/flow``, with release 1.2's floorplan settings, pin regions
+and scan settings, an outline of 266 rows (`Floorplan`_) and the clock tree
+of revision 2 (both in `Floorplan`_), and ``signoff/bhc_eco.toml``
+signs it off against the same limits. The pending count replaces two 16-bit counts of
 every slot with one 32-bit count and its adders, which is a larger patch
 than the cone copy below was sized for, so release 1.4 is a new layout.
 

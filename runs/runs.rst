@@ -428,6 +428,26 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 21,258
      - :doc:`signoff_l`
+   * - cts_266
+     - ``1ddc9af`` with the changes of ``54652a2`` one by one, scratch, the tree stage alone on ``rows_266``'s placement
+     - clock tree: the balancing's target at SS fell from 388.8 to 353.1 ps, the latest flop from 415.8 to 343.2 ps (placement estimate, no derates)
+     - -19.0 (estimate)
+     - -306
+     - -43.1 (FF, before repair)
+     - -
+     - -
+     - 21,258
+     - :doc:`clock_tree_266`
+   * - base_cts_check
+     - ``1ddc9af`` and ``54652a2``, scratch, release 1.2's flow on one placement
+     - clock tree: the two ``4_1_cts.odb`` the same byte for byte, so revision 1 is release 1.2's tree
+     - -121.8 (estimate)
+     - -2,183
+     - -37.2 (FF, before repair)
+     - -
+     - -
+     - 20,944
+     - :doc:`clock_tree_266`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6
