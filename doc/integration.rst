@@ -413,13 +413,12 @@ Release 1.4
 -----------
 
 Release 1.4 is a new layout of the patched RTL (:doc:`specification`,
-"Patched RTL and releases") by the whole flow, with the floorplan settings,
-outline, pin regions, power grid and scan settings of release 1.2, signed
-off by ``signoff/bhc_eco.toml`` (run ``signoff_l``, ``runs/signoff_l.rst``,
-built at commit ``106e745``). It is not signed off: two of our own checks,
-the starting utilization and the clock tree of ``clk``, miss their targets
-(``runs/signoff_l.rst``). Every figure in this section is
-run ``signoff_l``'s. The figures above stay those of release 1.2 where this
+"Patched RTL and releases") by the whole flow, with the floorplan rules, pin
+regions, power grid and scan settings of release 1.2, an outline of 266 rows
+and the clock tree of revision 2 (:doc:`specification`, "Floorplan"), signed
+off by ``signoff/bhc_eco.toml`` (run ``signoff_m``, ``runs/signoff_m.rst``,
+built at commit ``54652a2``). Every figure in this section is run
+``signoff_m``'s. The figures above stay those of release 1.2 where this
 section gives no other.
 
 **Register map.** ``INTENSITY_FLOOR`` at word address 0x07 is RW, resets to
@@ -430,22 +429,43 @@ access acknowledged before a reset of the ``clk`` domain alone is not
 performed again, and a beam's hit counts are taken modulo 2^32
 (:doc:`interface`, "Register port", "Beam protocol" and "``rst_n``").
 
+**Outline.** The die is 291.60 x 72.90 um (21,257.6 um2), with its origin at
+the lower left, placed upright (R0), with the same rule for the origin as
+above. The core is 290.52 x 71.82 um, 0.54 um in from each die edge.
+
+**Pins.** The signal pins lie in the same edge regions and on the same
+layers as release 1.2's, but the flow placed them again from the new
+placement, and the tree stage then moved ``clk`` level with the root of its
+tree:
+
+=====  =====  =======================================================  ==================
+Edge   Layer  Ports                                                    Position (um)
+=====  =====  =======================================================  ==================
+south  M5     ``hit_data``, ``hit_valid``, ``hit_ready``               x 58.37 to 123.36
+south  M5     ``box_data``, ``box_valid``, ``box_ready``,              x 160.42 to 222.43
+              ``node_data``, ``node_valid``, ``node_ready``
+north  M5     ``rec_data``, ``rec_valid``, ``rec_ready``               x 120.48 to 165.70
+west   M4     ``cfg_*`` except ``cfg_wdata[31:24]``, ``reg_clk``,      y 2.02 to 10.56
+              ``reg_rst_n``, ``scan_out``
+west   M4     ``rst_n``                                                y 24.58
+west   M4     ``clk``                                                  y 30.77
+west   M4     ``scan_in``, ``scan_en``, ``cfg_wdata[31:24]``           y 69.22 to 70.85
+=====  =====  =======================================================  ==================
+
+``VDD`` and ``VSS`` each have 27 pins on M7 at the positions and pitch given
+above, over the full height of this die. The chip's M8 straps are assumed at
+the same heights, and the IR-drop analysis feeds the grid at the same 108
+``VDD`` and 81 ``VSS`` crossings.
+
 **Views.** ``make final`` writes them into ``build/eco/flow/views``, with the
-same files and names as above, all written from the new layout. The outline
-(289.44 x 72.36 um), the supply pins and the grid are release 1.2's. The
-signal pins lie in the same edge regions and on the same layers, but the
-flow placed them again from the new placement: 477 of the 486 moved along
-their edge, by up to 66.6 um, from release 1.2's places.
-``bhc.v`` leaves out the 3,262 taps and the 219,678 FILLER_ASAP7_75t_L and
-17,659 FILLERxp5_ASAP7_75t_L fill cells. The netlist has 49,065 placed
-cells, all LVT, and the 34 tie cells. The SDC files are written by OpenSTA
-as described under "Hand-off views".
+same files and names as above, all written from the new layout. The netlist
+has 48,618 placed cells, all LVT but one RVT cell. The SDC files are written by OpenSTA as described under "Hand-off views".
 
 **Clocks.** At the reference register of the delivered SDC, ``read_views``
-reads ``clk`` at 320.8 ps at SS and 196.2 ps at FF, and ``reg_clk`` at 60.4
-and 35.9 ps. Our own clock-tree check reads ``clk`` at SS from 296.2 ps
-(an SRAM clock pin) to 357.8 ps, which is 7.8 ps over our insertion target,
-with 61.7 ps of skew, and at FF from 182.8 to 225.0 ps.
+reads ``clk`` at 299.3 ps at SS and 188.1 ps at FF, and ``reg_clk`` at 58.8
+and 34.9 ps. Our own clock-tree check reads ``clk`` at SS from 282.6 ps to
+326.4 ps (mean 306.3 ps), 43.8 ps of skew, and at FF from 176.2 to 206.5 ps.
+The earliest pin is a flop of the classifier (``classify.stage2_tag[10]``).
 
 **Timing.** The block's own worst slack at each port group, setup at SS and
 hold at FF, in ``func`` (``read_views`` on the delivered netlist, SPEF and
@@ -454,22 +474,22 @@ SDC):
 ======================  =======  ===============  ==============
 Ports (``func``)        Clock    Setup slack, SS  Hold slack, FF
 ======================  =======  ===============  ==============
-stream inputs           clk      59.7 ps          19.7 ps
-stream outputs          clk      204.0 ps         53.3 ps
-``rec_ready``           clk      266.2 ps         46.6 ps
-``rec_valid``,          clk      209.3 ps         54.1 ps
+stream inputs           clk      72.1 ps          21.9 ps
+stream outputs          clk      189.2 ps         50.1 ps
+``rec_ready``           clk      269.9 ps         47.0 ps
+``rec_valid``,          clk      170.4 ps         57.6 ps
 ``rec_data``
-``cfg_*`` inputs        reg_clk  1,405.8 ps       37.8 ps
-``cfg_ack``,            reg_clk  1,603.3 ps       46.8 ps
+``cfg_*`` inputs        reg_clk  1,402.3 ps       16.7 ps
+``cfg_ack``,            reg_clk  1,602.4 ps       49.0 ps
 ``cfg_rdata``
-scan inputs             both     324.0 ps         19.7 ps
-scan outputs            both     223.0 ps         46.1 ps
+scan inputs             both     322.1 ps         18.3 ps
+scan outputs            both     240.7 ps         46.7 ps
 ======================  =======  ===============  ==============
 
-Inside the block, setup is +10.8 ps at SS (inside the insert-merge loop)
-and hold +7.4 ps at FF in both modes, so the block keeps its own 6 ps of
+Inside the block, setup is +23.5 ps at SS (inside the insert-merge loop)
+and hold +7.35 ps at FF in both modes, so the block keeps its own 6 ps of
 hold for flat timing at the chip. When ``scan_en`` falls from shift to
-capture, the worst SE pin has +7.9 ps of hold at SS and +10.3 ps at FF
+capture, the worst SE pin has +14.8 ps of hold at SS and only +1.0 ps at FF
 with the change launched at the ``clk`` edge (a minimum input delay of 0).
 
 **Power and IR drop** at TT on the sustained workload:
@@ -477,14 +497,14 @@ with the change launched at the ``clk`` edge (a minimum input delay of 0).
 =================  ==========
 Group              Power (mW)
 =================  ==========
-Clock              5.91
-Sequential         5.29
-Combinational      4.67
+Clock              5.72
+Sequential         5.28
+Combinational      4.68
 Macros (SRAMs)     45.75
-Total              61.61
+Total              61.42
 =================  ==========
 
-The static drop is 8.09 mV (1.16%) on ``VDD`` and 11.4 mV (1.62%) on
+The static drop is 7.46 mV (1.07%) on ``VDD`` and 11.5 mV (1.65%) on
 ``VSS``, so the budget for the chip's grid above stays as it is.
 
 Release 1.3, the ECO of run ``eco_k`` (``runs/eco_k.rst``), kept release

@@ -681,9 +681,11 @@ the patched testbench with the twelve runs of ``design.json`` unchanged
 except that ``test=errors`` uses 0x08 as its unlisted address, and eight
 more runs, listed as an extra bench, which the sign-off command runs under
 ``coverage`` and ``mutants`` (``--only bench`` runs only the twelve). Every
-figure in this table is from run ``signoff_l``: ``make signoff`` of commit
-``106e745`` and ``signoff run --record`` on that build at commit ``e3e39a1``
-(``runs/signoff_l.rst``).
+figure in this table is from run ``signoff_m``: ``make signoff`` of commit
+``54652a2``, and ``signoff run --record`` and ``--release`` on that build at
+commit ``38b3b3c`` (``runs/signoff_m.rst``). The failures on the RTL of
+release 1.3 came from the same bench runs on the RTL and model of commit
+``2a797b2``.
 
 .. list-table::
    :header-rows: 1
@@ -696,25 +698,25 @@ figure in this table is from run ``signoff_l``: ``make signoff`` of commit
    * - Patched reference model
      - ``make eco-source`` (pytest of the patched model)
      - 67 unit tests pass
-     - ``signoff_l``
+     - ``signoff_m``
    * - The twelve runs of release 1.2 on the patched RTL, floor at 0
      - ``design.json`` runs on ``eco/design.json``
      - 12 of 12 pass; the workload still inserts 240 hits in 240 cycles
-     - ``signoff_l``
+     - ``signoff_m``
    * - Floor rule, read-back, protocol errors below the floor, forced
        bypass sequences (review rows F1, F3, F4)
      - ``+test=floor +seed=13``
      - pass
-     - ``signoff_l``
+     - ``signoff_m``
    * - Floor writes in traffic, one switch point (F7)
      - ``+test=floor_split +seed=14``, ``+seed=16``
      - pass
-     - ``signoff_l``
+     - ``signoff_m``
    * - Each reset during a floor write, access in the first cycle after
        each reset (F2, F6)
      - ``+test=floor_reset +seed=15``
      - pass
-     - ``signoff_l``
+     - ``signoff_m``
    * - An acknowledged access of each RW register and a read, with
        ``cfg_req`` held 12 to 30 ``reg_clk`` cycles and ``rst_n`` falling 0 to
        2 cycles after ``cfg_ack``, fields kept or changed; no second
@@ -722,41 +724,41 @@ figure in this table is from run ``signoff_l``: ``make signoff`` of commit
        acknowledge performed after the reset
      - ``+test=cfg_rst_hold``, seeds 17, 18 (random start state) and 19
      - pass; all three seeds fail on the RTL of release 1.3
-     - ``signoff_l``
+     - ``signoff_m``
    * - One beam with 65,536 hits held back past its last sub-ray, record
        against the model, sent with the leaf results first and then with
        the hits first
      - ``+test=count_wrap +seed=20``
      - pass; fails on the RTL of release 1.3 with an empty record
-     - ``signoff_l``
+     - ``signoff_m``
    * - Coverage, all runs
      - sign-off check ``coverage``
-     - 99.3% of lines (594 of 598), 99.0% of branches (201 of 203)
-     - ``signoff_l``
+     - 98.8% of lines (591 of 598), 98.0% of branches (199 of 203)
+     - ``signoff_m``
    * - Mutants of the patched RTL
      - sign-off check ``mutants``
      - 30 of 30, control 19 of 20 (survivor 108, below)
-     - ``signoff_l``
+     - ``signoff_m``
    * - Gate-level runs of the synthesized and the final netlist
      - sign-off check ``gatesim``: the twelve runs of ``design.json`` (floor
        at 0) on each netlist, from four start states; the eight runs of the
        extra bench do not run at gate level
      - 24 of 24
-     - ``signoff_l``
+     - ``signoff_m``
    * - Final netlist against the synthesized netlist and the patched RTL
      - sign-off checks ``equiv`` and ``rtl``
      - pass, 6 of 6 items each
-     - ``signoff_l``
+     - ``signoff_m``
    * - The layout checks, timing, power and drop
      - the whole sign-off of ``signoff/bhc_eco.toml``
-     - ``SIGNOFF PASS bhc_eco: 28 passed`` with the record written
-     - ``signoff_l``
+     - ``SIGNOFF PASS bhc_eco: 29 passed`` with ``--release``
+     - ``signoff_m``
    * - Our own checks on the final database
      - ``scripts/own_checks.sh --eco``
-     - 4 passed, 2 failed: utilization 55.03%, ``clk`` insertion 357.8 ps
-       and skew 61.7 ps (listed in ``signoff/pending``); ``scan_en`` hold
-       +7.9 ps at SS with the parasitics read before the constraints
-     - ``signoff_l``
+     - 6 passed, 0 failed: utilization 54.21%, ``clk`` insertion 326.4 ps
+       and skew 43.8 ps at SS, ``scan_en`` hold +14.8 ps at SS and +1.0 ps
+       at FF
+     - ``signoff_m``
 
 Release 1.3's ECO was judged by the same checks in run ``eco_k``
 (``runs/eco_k.rst``), with the first four runs of the extra bench.

@@ -448,6 +448,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 20,944
      - :doc:`clock_tree_266`
+   * - signoff_m
+     - ``54652a2`` from an empty ``build/``; record at ``38b3b3c``
+     - release 1.4 at 266 rows with the clock tree of revision 2: sign-off passes, with ``--release``, and the own checks pass 6 of 6 (54.21%, ``clk`` 326.4 ps and 43.8 ps at SS)
+     - +23.5
+     - 0
+     - +7.35 (FF)
+     - 0
+     - 0
+     - 21,258
+     - :doc:`signoff_m`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6
