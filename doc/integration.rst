@@ -417,8 +417,9 @@ Release 1.4 is a new layout of the patched RTL (:doc:`specification`,
 regions, power grid and scan settings of release 1.2, an outline of 266 rows
 and the clock tree of revision 2 (:doc:`specification`, "Floorplan"), signed
 off by ``signoff/bhc_eco.toml`` (run ``signoff_m``, ``runs/signoff_m.rst``,
-built at commit ``54652a2``). Every figure in this section is run
-``signoff_m``'s. The figures above stay those of release 1.2 where this
+built at commit ``54652a2``). Run ``repeat_m``, a second clean build, built
+the same layout (the same databases, netlists and DEF, and the same GDS
+geometry). Every figure in this section is run ``signoff_m``'s. The figures above stay those of release 1.2 where this
 section gives no other.
 
 **Register map.** ``INTENSITY_FLOOR`` at word address 0x07 is RW, resets to

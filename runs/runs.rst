@@ -458,6 +458,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - 0
      - 21,258
      - :doc:`signoff_m`
+   * - repeat_m
+     - ``1a69ca0`` from an empty ``build/``, ``make final``
+     - GDS and views: every database from the floorplan to ``6_final.odb`` the same byte for byte as ``signoff_m``'s, the GDS geometry the same
+     - +23.5
+     - 0
+     - +7.35 (FF)
+     - 0
+     - 0
+     - 21,258
+     - :doc:`signoff_m`
    * - eco_patch_check
      - ``027f34d``, scratch, on the patch database of ``eco_k`` attempt 6
      - sign-off's ``equiv``, ``gatesim`` and ``rtl`` on ``eco_1_patch.odb`` before routing: 6 of 6, 24 of 24, 6 of 6

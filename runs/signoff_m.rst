@@ -167,11 +167,64 @@ west edge. Against ``signoff_l``, 481 of the 486 signal pins moved along
 their edges, by up to 45.7 um. The supply pins follow the wider die (27 of
 each rail, at the same pitch).
 
+A second build: repeat_m
+------------------------
+
+Run ``repeat_m`` is one ``make final`` of commit ``1a69ca0`` from an empty
+``build/``, in a clone of its own, on 14 threads. The commits after
+``54652a2`` change no input of any stage. Its results and views were
+compared with ``signoff_m``'s file by file, with the commands of
+``runs/signoff_h.rst`` (the folders named ``r30build`` for ``signoff_m`` and
+``r31build`` for ``repeat_m``), and ``1_synth.v`` once more with the folder
+names taken out::
+
+    DIFF 1_synth.v
+    same 1_synth_synchronizers.txt
+    same 2_1_floorplan.odb
+    same 2_2_tapcell.odb
+    same 2_3_scan_replace.odb
+    same 2_4_pdn.odb
+    same 3_1_global_place.odb
+    same 3_2_scan_stitch.odb
+    same 3_3_detail_place.odb
+    same 4_1_cts.odb
+    same 4_2_repair.odb
+    same 5_1_global_route.odb
+    same 5_2_detail_route.odb
+    same 5_3_fill.odb
+    DIFF 6_1_eco.spef
+    same 6_1_eco_swaps.txt
+    same 6_final.def
+    DIFF 6_final.gds
+    same 6_final.odb
+    DIFF 6_final.spef
+    same 6_final.v
+    same klayout.lyt
+    DIFF views/bhc.gds
+    same views/bhc.lef
+    DIFF views/bhc.spef
+    same views/bhc.v
+    same views/bhc_fast.lib
+    same views/bhc_func.sdc
+    same views/bhc_physical.v
+    same views/bhc_shift.sdc
+    same views/bhc_slow.lib
+    6_1_eco.spef equal but for its *DATE line
+    6_final.spef equal but for its *DATE line
+    6_final.gds geometry equal: True 102 cells
+    1_synth.v equal but for the build folder's name in its src attributes
+
+So every database from the floorplan to ``6_final.odb`` is the same byte for
+byte, and so are the DEF, the netlists, the ECO's swap list, the LEF
+abstract, both Liberty models and both SDC files. The synthesized netlist
+differs only in the ``src`` attributes that name the build folder, the SPEF
+files only in their ``*DATE`` line, and the GDS has the same geometry in all
+102 cells. ``repeat_m`` was not signed off on its own, since its layout is
+``signoff_m``'s.
+
 Not run or not shown
 --------------------
 
-* No second build from an empty ``build/`` was run at this commit, so this
-  layout has not been shown to repeat at 14 threads, as release 1.2's was.
 * The sign-off that passed with the record ran at commit ``38b3b3c``, after
   the build's commit ``54652a2``. The commits between them change the
   record, the pending list, the documents and an analysis script, and no

@@ -44,11 +44,10 @@ Power at TT, in mW: clock 5.72, sequential 5.28, combinational 4.68, SRAMs 45.75
 SIGNOFF PASS bhc_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Our own checks gave `6 passed, 0 failed` there too, and each failed on its planted fault with `--plant`. `signoff/pending` is empty and has been removed.
+Our own checks gave `6 passed, 0 failed` there too, and each failed on its planted fault with `--plant`. `signoff/pending` is empty and has been removed. The commits after `54652a2` change the record, the pending list, the documents and an analysis script, and no input of any stage: run `repeat_m`, a second `make final` of commit `1a69ca0` from an empty `build/`, gave the same databases byte for byte from the floorplan to `6_final.odb`, the same DEF, netlists, LEF, Liberty models and SDC files, and the same GDS geometry (`runs/signoff_m.rst`).
 
 What stays open or rests on estimates:
 
-- No second build from an empty `build/` was run at `54652a2`, so this layout has not been shown to repeat at 14 threads, as release 1.2's was. The commits after `54652a2` change the record, the pending list, the documents and an analysis script, and no stage of the flow.
 - Hold at FF is +7.35 ps, 1.35 ps above the block's own hold goal, and setup at SS +23.5 ps.
 - No stage of the flow times the change of `scan_en` from shift to capture, since hold repair reads the functional constraints, where `scan_en` is held at 0. Its +1.0 ps of hold at FF is what the layout gave, not a repaired margin.
 - The SRAMs are abstracts with typical timing only, so every path through them, their power and the IR drop are estimates.
@@ -81,7 +80,7 @@ Release 1.3 added the intensity floor, the register `INTENSITY_FLOOR` at word ad
 
 ## Threads
 
-`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly. At 14 threads the build repeats: the two clean builds `signoff_h` and `signoff_i`, each in its own clone and build folder, gave the same databases byte for byte from synthesis to `6_final.odb`, the same DEF, netlists and ECO swaps, and the same GDS geometry, while their detailed routing ran side by side and one of them was paused for an hour (`runs/signoff_h.rst`). Release 1.1's flow did not repeat, because of the mirroring step that the flow no longer runs (`runs/signoff_f.rst`). `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
+`make signoff` runs every stage on 14 threads, the count set in `flow/config.mk`, because placement, the clock tree and routing give a different layout at another count. A machine with fewer cores runs the same 14 threads, more slowly. At 14 threads the build repeats: the two clean builds `signoff_m` and `repeat_m` of release 1.4 gave the same databases byte for byte from the floorplan to `6_final.odb` (`runs/signoff_m.rst`), and for release 1.2 the two clean builds `signoff_h` and `signoff_i`, each in its own clone and build folder, gave the same databases byte for byte from synthesis to `6_final.odb`, the same DEF, netlists and ECO swaps, and the same GDS geometry, while their detailed routing ran side by side and one of them was paused for an hour (`runs/signoff_h.rst`). Release 1.1's flow did not repeat, because of the mirroring step that the flow no longer runs (`runs/signoff_f.rst`). `THREADS=N` on the command line builds a different layout, which is not the release, and a `build/` left from another count must be emptied first, because a stage is redone only when its inputs' content changes.
 
 ## Release 1.2
 
