@@ -91,6 +91,13 @@ SRAM buffers kept out of the drive rounds        353.1 ps   343.2 ps  312.2 ps
   flop after the tree and 61.6 ps ahead once extracted. Their own buffers
   therefore keep the size of the tree's leaf buffers.
 
+A ``make signoff`` of commit ``1ddc9af`` (266 rows, release 1.2's tree
+steps) from an empty ``build/``, run ``rows_266_signoff``, was started
+beside these trials. Its tree stage printed the same target as
+``rows_266`` (388.8 ps) and the same timing (setup -101.4 ps after the
+tree), and it was stopped in detailed routing once the trials showed that
+tree would miss our targets.
+
 The committed stage on the placement of the release build, run ``signoff_m``
 at 14 threads, printed the same target and the same timing as the last
 trial at 4 threads (``4_1_cts: setup WNS -19.0 ps TNS -306.0 ps (slow)``).

@@ -428,6 +428,16 @@ corner unless a run says otherwise. A dash means the stage was not reached.
      - -
      - 21,258
      - :doc:`signoff_l`
+   * - rows_266_signoff
+     - ``1ddc9af`` from an empty ``build/``, ``make signoff``
+     - detailed routing, stopped unfinished: its tree stage repeated ``rows_266``'s (target 388.8 ps, setup -101.4 ps after the tree), which the trials of ``cts_266`` showed would miss our clock-tree targets; global route without overflow, setup 0.0 after the stage's repair
+     - 0.0 (estimate)
+     - 0
+     - 0.0 (FF, estimate)
+     - 0
+     - -
+     - 21,258
+     - :doc:`clock_tree_266`
    * - cts_266
      - ``1ddc9af`` with the changes of ``54652a2`` one by one, scratch, the tree stage alone on ``rows_266``'s placement
      - clock tree: the balancing's target at SS fell from 388.8 to 353.1 ps, the latest flop from 415.8 to 343.2 ps (placement estimate, no derates)
