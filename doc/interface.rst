@@ -295,9 +295,9 @@ When a beam finishes, its record is built from the final list.
 
 The beam's return mode selects which returns are present: 0 first only,
 1 strongest only, 2 last only, 3 all three. A beam with an empty list has no
-return present. Records leave in the order in which their beams finish.
-The order among beams that finish at one edge, or while the output stage is
-full, is free.
+return present. Records leave in the order in which their beams finish,
+where the beams finish at least ``BEAMS`` cycles apart and the output stage
+is not full in between. The order of other records is free.
 
 While ``rec_ready`` is low, records of finished beams are stored until the
 output stage is full. From an idle block that takes 260 or 261 records (three
